@@ -1,0 +1,37 @@
+# Solver tile: limits from the engine specification
+kind = "block"
+kit = "asap7"
+
+# Ceiling at twice the 24,000-cell estimate
+cells = 48000
+
+# The tile's share of the 3% per rail
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power for IR analysis
+[power.macro_mw]
+fakeregfile_64x64 = 2.0
+
+# Compute clock, 1.11 GHz; setup uncertainty 3% of the period, hold 10 ps
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.9009
+uncertainty_ns = [0.010, 0.02703]
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# Subnet step
+[[goal]]
+figure = "bench_step_cycles"
+max = 48
