@@ -205,7 +205,7 @@ A window is 32 steps. Window ``w`` (0, 1, 2 and so on since reset) uses source w
 * in iteration 1, input ``q`` at every step is the held value of its source port,
 * in iteration ``i`` > 1, input ``q`` at step ``k`` is its source port's ``y[k]`` from iteration ``i - 1``.
 
-For every port ``p`` and step ``k`` the engine computes the change, the magnitude of the difference between ``y[k]`` of this iteration and ``y[k]`` of the previous one (the held value in iteration 1), as an unsigned number saturated at 2^27 - 1. The port exceeds its threshold if its change is greater than its threshold at any step of the iteration. After the iteration,
+For every port ``p`` and step ``k`` the engine computes the change, the magnitude of the difference between ``y[k]`` of this iteration and ``y[k]`` of the previous one (the held value in iteration 1), as a 27-bit unsigned number. The difference of two 27-bit values never exceeds 2^27 - 1, so the change is exact and never wraps. The port exceeds its threshold if its change is greater than its threshold at any step of the iteration. After the iteration,
 
 * if no port exceeds its threshold, the window is committed as converged,
 * else if ``i`` equals the limit, the window is committed as not converged,
@@ -345,7 +345,9 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
 
 ``STATUS.running`` is set by a start and cleared when a stop takes effect. ``FLAGS`` bits are cleared by writing 1. ``COUPLING`` entries with a source port above 23 act as disabled. Bits of a register that are not listed read 0 and are ignored on write.
 
-The window-start memory holds 48 words. Word ``3 t + m`` (m = 0 to 2) holds states ``x_(2m)`` and ``x_(2m+1)`` of tile ``t``, and word ``36 + t`` holds the held values of ports ``2 t`` and ``2 t + 1``. A write of ``START[m].low`` is kept in a staging register, and a write of ``START[m].high`` writes the whole word, with the staged low half. Write the low half first.
+Reads of ``COEF`` return 0 without an error, also while the engine runs. Coefficients that were never written are unknown after power-up, so write all 960 before the first start.
+
+The window-start memory holds 48 words. Word ``3 t + m`` (m = 0 to 2) holds states ``x_(2m)`` and ``x_(2m+1)`` of tile ``t``, and word ``36 + t`` holds the held values of ports ``2 t`` and ``2 t + 1``. A write of ``START[m].low`` is kept in a staging register, and a write of ``START[m].high`` writes the whole word, with the staged low half. Write the low half first. A read of either half returns the memory word, and bits [31:27] and [63:59] read back as written. The tiles ignore those bits, and a commit writes them as 0.
 
 Shared resources
 ----------------
