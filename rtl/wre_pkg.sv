@@ -19,7 +19,7 @@ package wre_pkg;
   localparam int ROUND_SHIFT = 16;
 
   // Lanes of a tile; the top never overrides the tile's parameter
-  localparam int LANES = 2;
+  localparam int LANES = 3;
 
   function automatic int dots_per_lane(int lanes);
     return (ROWS + lanes - 1) / lanes;
