@@ -32,7 +32,7 @@ A reset of the compute domain (``rst_n`` alone) does the following.
 * ``src_ready`` and ``res_valid`` fall in the cycle in which ``rst_n`` falls, without waiting for a clock edge, and stay low until the compute domain has left reset. No stream word is taken or given during reset.
 * The engine stops. Source words that were received but not yet used are discarded, and so are result words not yet sent. The window count, the flags, the cycle counters and ``LIMIT`` return to their reset values.
 * The coefficients, the coupling and threshold memory and the window-start memory keep their contents. After such a reset you can start again without rewriting the configuration.
-* The APB side holds its own copy of the compute reset, asserted at once and released two ``pclk`` edges after ``rst_n`` rises. While it is asserted every access ends at once with ``apb_pslverr``, and an access already waiting for the compute domain is dropped and ends with ``apb_pslverr``. Such an access has no effect, unless the compute domain had already carried it out before ``rst_n`` fell. An access that starts in the first ``pclk`` cycle after ``rst_n`` rises therefore ends with ``apb_pslverr``, and one that starts three ``pclk`` cycles or more after it is served.
+* The APB side holds its own copy of the compute reset, asserted at once and released two ``pclk`` edges after ``rst_n`` rises. While it is asserted every access ends at once with ``apb_pslverr``, and an access already waiting for the compute domain is dropped and ends with ``apb_pslverr``. Such an access has no effect, unless the compute domain had already carried it out by the third ``clk`` edge after ``rst_n`` fell, while its reset was still on its way to the registers. An access that starts in the first ``pclk`` cycle after ``rst_n`` rises therefore ends with ``apb_pslverr``, and one that starts three ``pclk`` cycles or more after it is served.
 
 A reset of the APB domain (``presetn`` alone) clears the APB slave. The compute domain runs on, and both streams are unaffected. An access in progress when ``presetn`` falls is abandoned, and a write in it may or may not take effect. An access that starts in the first ``pclk`` cycle after ``presetn`` rises is served normally, with wait states.
 
