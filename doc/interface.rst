@@ -259,7 +259,7 @@ A start while the engine runs and a stop while it is stopped have no effect. A w
 Throughput
 ----------
 
-A subnet step takes 48 cycles of ``clk``. An iteration takes at most 32 steps plus 64 cycles (1,600 cycles), restore or commit included, whenever the next window's source words are in and the result stream is not held. ``ITER_CYCLES`` and ``STEP_CYCLES`` report the largest figures seen since the last start, leaving out cycles spent waiting for source words or for the result stream.
+A subnet step takes 39 cycles of ``clk`` (three lanes). An iteration takes at most 32 steps plus 64 cycles (1,312 cycles), restore or commit included, whenever the next window's source words are in and the result stream is not held. The specification's bounds are 48 cycles a step and 1,600 cycles an iteration. ``ITER_CYCLES`` and ``STEP_CYCLES`` report the largest figures seen since the last start, leaving out cycles spent waiting for source words or for the result stream.
 
 APB
 ---
@@ -410,4 +410,4 @@ Each tile is joined to the top by one point-to-point link, registered at both en
      -
      - clock, synchronous reset, scan
 
-The codes of the kinds are in ``rtl/wre_pkg.sv``. Let E0 be the edge at which the tile captures ``seq_step``. The step lasts 48 cycles, and the change of its two ports is on ``ex`` after edge E0 + 16 without a request. A read captured at edge E is answered on ``ex`` after edge E + 2. A load word captured at E is written over the next two cycles, so the top spaces words to one tile by at least two cycles, and the last load for a step is captured by E0 - 3. The top issues at most one read a cycle, never lets an answer meet the change word, and sends coefficient loads only while stopped.
+The codes of the kinds are in ``rtl/wre_pkg.sv``. Let E0 be the edge at which the tile captures ``seq_step``. The step lasts 39 cycles, and the change of its two ports is on ``ex`` after edge E0 + 16 without a request. A read captured at edge E is answered on ``ex`` after edge E + 2. A load word captured at E is written over the next two cycles, so the top spaces words to one tile by at least two cycles, and the last load for a step is captured by E0 - 3. The top issues at most one read a cycle, never lets an answer meet the change word, and sends coefficient loads only while stopped.
