@@ -9,11 +9,11 @@ gds = "build/wre_tile/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/wre_tile.func.sdc"]
+sdc = ["constraints/wre_tile.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wre_tile.shift.sdc"]
+sdc = ["constraints/wre_tile.sdc"]
 
 # Link ports: half the period each side of the tile edge
 [[timing.port]]

@@ -1,0 +1,95 @@
+{
+  "top": "wre_engine",
+  "files": [
+    "rtl/wre_pkg.sv",
+    "rtl/wre_clock_gate.sv",
+    "rtl/wre_sync2.sv",
+    "rtl/wre_reset_sync.sv",
+    "rtl/wre_reset_pipe.sv",
+    "rtl/wre_regfile.sv",
+    "rtl/wre_booth_mult.sv",
+    "rtl/wre_round_sat.sv",
+    "rtl/wre_lane.sv",
+    "rtl/wre_coef_bank.sv",
+    "rtl/wre_step_seq.sv",
+    "rtl/wre_port_change.sv",
+    "rtl/wre_wave_mem.sv",
+    "rtl/wre_tile.sv",
+    "rtl/wre_src_mem.sv",
+    "rtl/wre_start_mem.sv",
+    "rtl/wre_cfg_mem.sv",
+    "rtl/wre_src_ingress.sv",
+    "rtl/wre_res_egress.sv",
+    "rtl/wre_xbar.sv",
+    "rtl/wre_conv_check.sv",
+    "rtl/wre_apb_slave.sv",
+    "rtl/wre_csr.sv",
+    "rtl/wre_answer_merge.sv",
+    "rtl/wre_tile_link.sv",
+    "rtl/wre_window_seq.sv",
+    "rtl/wre_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9009,
+      "target_ns": 0.9009
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wre_engine_tb",
+    "files": [
+      "tb/wre_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wre_model.py",
+  "macros": [
+    "wre_tile",
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wre_engine/config.mk",
+    "sdc": [
+      "constraints/wre_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_iteration_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

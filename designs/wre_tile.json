@@ -1,0 +1,80 @@
+{
+  "top": "wre_tile",
+  "files": [
+    "rtl/wre_pkg.sv",
+    "rtl/wre_clock_gate.sv",
+    "rtl/wre_regfile.sv",
+    "rtl/wre_booth_mult.sv",
+    "rtl/wre_round_sat.sv",
+    "rtl/wre_lane.sv",
+    "rtl/wre_coef_bank.sv",
+    "rtl/wre_step_seq.sv",
+    "rtl/wre_port_change.sv",
+    "rtl/wre_wave_mem.sv",
+    "rtl/wre_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9009,
+      "target_ns": 0.9009
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wre_engine_tb",
+    "files": [
+      "rtl/wre_pkg.sv",
+      "rtl/wre_sync2.sv",
+      "rtl/wre_reset_sync.sv",
+      "rtl/wre_reset_pipe.sv",
+      "rtl/wre_src_mem.sv",
+      "rtl/wre_start_mem.sv",
+      "rtl/wre_cfg_mem.sv",
+      "rtl/wre_src_ingress.sv",
+      "rtl/wre_res_egress.sv",
+      "rtl/wre_xbar.sv",
+      "rtl/wre_conv_check.sv",
+      "rtl/wre_apb_slave.sv",
+      "rtl/wre_csr.sv",
+      "rtl/wre_answer_merge.sv",
+      "rtl/wre_tile_link.sv",
+      "rtl/wre_window_seq.sv",
+      "rtl/wre_engine.sv",
+      "tb/wre_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wre_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wre_tile/config.mk",
+    "sdc": [
+      "constraints/wre_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_step_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
