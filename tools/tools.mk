@@ -1,0 +1,27 @@
+# Tool commands
+
+# Synthesis is gatesyn, and laypnr runs the flow's layout scripts
+SYNTH_EXE := $(shell command -v gatesyn)
+PNR_EXE := $(shell command -v laypnr)
+OPENROAD := $(shell command -v openroad)
+
+TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version; $(PNR_EXE) --version)
+
+# Synthesize a level, or print its settings: $(call synthesize,LEVEL,TARGETS)
+synthesize = $(MAKE) --no-print-directory -f tools/synth.mk \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) \
+  SYNTH_EXE=$(SYNTH_EXE) SYNTH_THREADS=$(THREADS) $(2)
+
+# Run stages of the flow on a level: $(call flow,LEVEL,TARGETS)
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(2)
+
+# Run a script in the router's shell: $(call pnr_script,SCRIPT)
+pnr_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1)
+
+# Run a script in the open tool's Python: $(call open_python,SCRIPT ARGUMENTS)
+open_python = $(OPENROAD) -python -exit $(1)
+
+# Draw a layout without a display: $(call open_picture,SCRIPT)
+open_picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init $(1)
