@@ -1,0 +1,47 @@
+# Flow settings shared by both levels
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+
+# Platform and cells
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+
+# Flops without a scan twin stay out, like the platform's small cells. The
+# platform sets this list itself, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+# Synthesis
+export SYNTH_EFFORT = medium
+
+# Floorplan
+export CORE_UTILIZATION_TARGET = 0.66
+export CORE_MARGIN_UM = 1.08
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PROJECT_SDC = $(SDC_FILE)
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(WORK_HOME)/floorplan/guides.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_guides.tcl
+export GUIDE_DENSITY = 0.66
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Pictures
+export PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+export PICTURE_WIDTH = 400
+
+# Settings of the floorplan script
+FLOORPLAN_ARGS = --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+  --utilization $(CORE_UTILIZATION_TARGET) --aspect $(CORE_ASPECT) --margin $(CORE_MARGIN_UM) \
+  --macro-halo $(MACRO_ROWS_HALO_X) --site $(PLACE_SITE) --guide-density $(GUIDE_DENSITY)

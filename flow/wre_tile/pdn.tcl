@@ -1,0 +1,25 @@
+# Tile power grid
+
+# Supply connections
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2 under every row
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps on M5 and M6, and the M6 straps are the tile's supply pins for the top
+# grid. The via stacks from M2 to M5 carry most of the drop, so M5 is three
+# times denser than the platform's grid to keep the tile within its 1%.
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+
+# Waveform memory, whose supply pins are on M4
+define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2 2 2 2}
+add_pdn_connect -grid memory -layers {M4 M5}
