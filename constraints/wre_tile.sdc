@@ -34,8 +34,11 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Port drivers and loads. The tile's views are written with SDC_PORT_DRIVERS
+# set to 0, because the timing model would count the driver into every arc.
+if {![info exists ::env(SDC_PORT_DRIVERS)] || $::env(SDC_PORT_DRIVERS)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
