@@ -60,7 +60,7 @@ First review
      - tile unit bench at LANES = 3
    * - Scan ports cannot have a register beside the pin, and six chains a tile are too few.
      - minor
-     - Scan data ports wire straight to chain ends. Chains follow the synthesized flop count (7 a tile, 93 in all).
+     - Scan data ports wire straight to chain ends. Chains follow the synthesized flop count (7 a tile and 15 in the top, 99 in all).
      - scan shift simulation through every chain
 
 Second review

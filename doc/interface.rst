@@ -156,13 +156,13 @@ Every functional port is registered beside its pin. Inputs are sampled on the ri
      - scan shift enable; 0 in function
    * - ``scan_in``
      - in
-     - 93
+     - 99
      - both
      - south
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 93
+     - 99
      - both
      - south
      - scan chain outputs

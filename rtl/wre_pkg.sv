@@ -71,7 +71,7 @@ package wre_pkg;
 
   // Scan chains
   localparam int TILE_SCAN_CHAINS = 7;
-  localparam int TOP_SCAN_CHAINS = 9;
+  localparam int TOP_SCAN_CHAINS = 15;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + TILES * TILE_SCAN_CHAINS;
 
   // APB map (byte addresses)

@@ -88,6 +88,9 @@ module wre_tile_link
   assign drain_hit = drain_read && (drain_tile == TILE_ID);
 
   // Select the load word. The schedule keeps the three sources apart in time.
+  logic [26:0] ex_low;
+  logic [26:0] ex_high;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ld_valid <= 1'b0;
@@ -161,9 +164,13 @@ module wre_tile_link
     end
   end
 
+  // Register only the two value fields, because the tile drives the other bits low
   always_ff @(posedge clk) begin
-    ex_word <= ex_data;
+    ex_low <= ex_data[26:0];
+    ex_high <= ex_data[58:32];
   end
+
+  assign ex_word = {5'd0, ex_high, 5'd0, ex_low};
 
   // Mask drain and save answers for the merge
   assign answer_drain = ex_valid_q && (ex_kind_q == EX_DRAIN);

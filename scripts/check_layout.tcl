@@ -41,7 +41,7 @@ proc box_of {rect} {
 # Targets from the specification
 set targets {
     wre_tile   {aspect 1.3 utilization 66.0 top_layer M6 chains 7}
-    wre_engine {aspect 1.2 utilization {} top_layer M7 chains 93}
+    wre_engine {aspect 1.2 utilization {} top_layer M7 chains 99}
 }
 if {![dict exists $targets $level]} { cannot "unknown level $level" }
 set target [dict get $targets $level]
@@ -266,27 +266,36 @@ if {$level eq "wre_tile"} {
     }
     result [expr {[llength $wrong] == 0}] macros/tile_orientation "[llength $wrong] tiles facing the wrong way $wrong"
 
-    # Check channel widths between neighbouring tiles
+    # Check channel widths between each tile and its nearest neighbour east and
+    # north; a gap wider than a tile is the hub, not a channel
     set widest 0.0
     set bad {}
     foreach a $tiles {
         set box_a [box_of [$a getBBox]]
+        set east ""
+        set north ""
         foreach b $tiles {
             if {$a eq $b} continue
             set box_b [box_of [$b getBBox]]
             set same_row [expr {[lindex $box_a 1] < [lindex $box_b 3] && [lindex $box_b 1] < [lindex $box_a 3]}]
             set same_column [expr {[lindex $box_a 0] < [lindex $box_b 2] && [lindex $box_b 0] < [lindex $box_a 2]}]
-            set gap ""
             if {$same_row && [lindex $box_b 0] >= [lindex $box_a 2]} {
                 set gap [um [expr {[lindex $box_b 0] - [lindex $box_a 2]}]]
-            } elseif {$same_column && [lindex $box_b 1] >= [lindex $box_a 3]} {
+                if {$east eq "" || $gap < $east} { set east $gap }
+            }
+            if {$same_column && [lindex $box_b 1] >= [lindex $box_a 3]} {
                 set gap [um [expr {[lindex $box_b 1] - [lindex $box_a 3]}]]
+                if {$north eq "" || $gap < $north} { set north $gap }
             }
-            # Only the nearest neighbour on each side forms a channel
-            if {$gap ne "" && $gap < 100.0} {
-                if {$gap > $widest} { set widest $gap }
-                if {$gap > $channel_max_um} { lappend bad "[$a getName]-[$b getName]:$gap" }
-            }
+        }
+        set tile_w [um [expr {[lindex $box_a 2] - [lindex $box_a 0]}]]
+        set tile_h [um [expr {[lindex $box_a 3] - [lindex $box_a 1]}]]
+        if {$east ne "" && $east > $tile_w} { set east "" }
+        if {$north ne "" && $north > $tile_h} { set north "" }
+        foreach gap [list $east $north] {
+            if {$gap eq ""} continue
+            if {$gap > $widest} { set widest $gap }
+            if {$gap > $channel_max_um} { lappend bad "[$a getName]:$gap" }
         }
     }
     result [expr {[llength $bad] == 0}] floorplan/channels \

@@ -1,0 +1,116 @@
+Engine plan
+===========
+
+The Volute-WRE engine is the waveform-relaxation network engine of a real-time power-electronics hardware-in-the-loop simulator. It is built as a hard macro in ASAP7 at 1.11 GHz and placed four times on the chip. Twelve identical solver tiles step the subnets of a torn network in lockstep, and a top level exchanges their interface waveforms and decides, window by window, whether the relaxation has converged. What is seen at the ports and registers is specified in doc/interface.rst. This document gives the structure, the clocking, the floorplan and the budgets behind it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Holds
+   * - tile
+     - ``wre_tile``
+     - 12
+     - two multiply-accumulate lanes, the 24-entry register file, the 80-entry coefficient bank, one 64x64 waveform memory, the step sequencer and the port-change unit
+   * - top
+     - ``wre_engine``
+     - 1
+     - window sequencer, 24-port exchange crossbar, convergence check, source ingress with three 256x64 memories, result egress, window-start memory (128x64), coupling and threshold memory (64x28), APB slave and its clock crossing, reset synchronizers
+
+The tile is hardened once and placed twelve times. The top sees it through its LEF and its SS and FF Liberty views. The number of lanes is the tile parameter ``LANES`` (1 to 3, default 2), which the top never overrides.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.11 GHz (900.9 ps) and clocks everything but the APB slave. ``pclk`` runs at 100 MHz, asynchronous to ``clk``. In scan shift both run at 100 MHz. Setup uncertainty is 3% of the period (27.0 ps at 1.11 GHz) and hold uncertainty 10 ps, with 5% on-chip variation on cells and wires and 10% on the memories, which have a typical view only.
+
+``rst_n`` and ``presetn`` assert asynchronously at the pin and are released through a two-flop synchronizer in their own domain. The synchronizers are the only flip-flops with an asynchronous reset and stay out of the scan chains. Every other flip-flop uses the synchronized reset as a synchronous reset, because the ASAP7 scan flip-flops have no asynchronous reset. The synchronized compute reset is pipelined to the tiles. Clock gates whose flip-flops have a reset OR the reset into their enable, so that those flip-flops see edges during reset. Gates of flip-flops without a reset (register file, coefficient bank, coupling and threshold copies) have no reset term, so a compute reset leaves their contents alone.
+
+The APB slave crosses to ``clk`` with a four-phase request and acknowledge handshake through two-flop synchronizers. Address, data and direction are held while the request is high, and read data and error while the acknowledge is high. The ``pclk`` side holds its own copy of the compute reset, so that it refuses accesses and drops a pending request while the compute domain is in reset. Each reset must be low for at least 30 ns, three ``pclk`` periods: the ``pclk`` side clears its request at one of its edges while the compute reset is low, and the compute domain sees the cleared request before it leaves reset.
+
+Tile
+----
+
+A step evaluates eight dot products of ten terms each, 80 multiply-accumulates (six state rows and two output rows). Each dot product runs on one lane against one coefficient per term. Lane ``l`` takes the rows ``l``, ``l + LANES``, ... of the order ``y0, y1, x0, ..., x5``, so the two output rows come first and the port change is known early in the step. The coefficient bank is split into one slice per lane holding that lane's rows.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - R
+     - register-file read (24:1 per read port, with bypass) and coefficient read
+   * - M1
+     - radix-4 Booth recoding of the 18-bit coefficient, nine partial products, compression to carry-save
+   * - M2
+     - 45-bit carry-propagate add
+   * - A
+     - 48-bit accumulate, one cycle
+   * - S
+     - round to nearest even, saturate to 27 bits, sticky flag
+   * - W
+     - register-file write
+
+Read to dependent write is six cycles, within the seven that the architecture allows. A step takes ``10 ceil(8 / LANES) + 8`` cycles, plus one where two lanes share a write port:
+
+.. list-table:: Step length
+   :header-rows: 1
+
+   * - LANES
+     - Dot products per lane
+     - Step (cycles)
+   * - 1
+     - 8
+     - 88
+   * - 2
+     - 4
+     - 48
+   * - 3
+     - 3, 3, 2
+     - 39
+
+One lane misses the 48-cycle target. Two lanes meet it exactly, with the last register-file write of a step at cycle 45 and the next step's first read at cycle 48. The state is double-buffered in the register file: step ``k`` reads bank ``k mod 2`` and writes bank ``(k + 1) mod 2``, and the inputs of step ``k + 1`` are loaded into the other input bank during step ``k``.
+
+Top
+---
+
+The window sequencer keeps the tiles in lockstep. During step ``k`` it prefetches the inputs of step ``k + 1``: twelve source words, and one exchange read from every tile, whose 24 port values pass the crossbar by the coupling list and return to the tiles as interface inputs. The twelve port-change words of every step go to the convergence check, which keeps 24 sticky flags against the thresholds. After step 31 the OR of the flags decides between commit and restore.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Plan
+   * - subnet step
+     - 48 cycles
+     - 48 cycles with two lanes
+   * - iteration with restore or commit
+     - 32 steps plus 64 cycles (1,600)
+     - see the schedule below
+   * - convergence decision
+     - 10 cycles from the last flag to every tile
+     - see the schedule below
+
+Floorplan
+---------
+
+The tile outline, the slot grid and the die follow from the scanned netlist and are derived in the floorplan scripts (flow/). The figures of the latest run are in runs/.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared: 1% in the tile and 2% in the top, because the drops of the two levels add. For IR analysis the memories draw 2 mW per 64x64 and for the 128x64, 3 mW per 256x64 and 1 mW for the 64x28.
+
+Test
+----
+
+Full scan with clock gating, in two modes: ``func`` (``scan_en`` at 0 by case analysis) and ``shift`` (both clocks at 10 ns, ``scan_en`` a timed input). Chains hold at most 500 flip-flops of one clock and stay within one level: seven a tile and fifteen in the top, one of them on ``pclk``, 99 in all. The top has 6,715 ``clk`` flip-flops and 136 on ``pclk`` after synthesis, so it needs at least 14 chains on ``clk``. The top's scan ports wire straight to the chain ends. LVT is the base flavour. SLVT stays at or below 32% of the cells, and hold buffers under 7% of a tile's cell area.
