@@ -94,3 +94,11 @@ doc/images/$(1)_placed.png: $$($(1)_DIR)/placed.def flow/picture.tcl
 endef
 
 $(eval $(call level_stages,wre_tile))
+
+include flow/views.mk
+include flow/wre_engine/engine.mk
+
+# Landing checks, as continuous integration runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -15,6 +15,10 @@ proc scan_twin {db name} {
   if {[regexp {^DFFLQNx([0-9])_(ASAP7_75t_.+)$} $name -> drive flavour]} {
     return [$db findMaster SDFLx${drive}_$flavour]
   }
+  # Reset synchronizer flops keep their asynchronous reset and stay out of the chains
+  if {[string match DFFASRHQN* $name]} {
+    return NULL
+  }
   if {[string match DFF* $name]} {
     utl::error FLW 902 "scan swap: $name has no scan twin"
   }

@@ -4,11 +4,11 @@ wre_tile_VIEWS := $(wre_tile_DIR)/views
 wre_tile_VIEWS_DB := $(wre_tile_RESULTS)/3_place.odb
 
 # Settings that the views read
-VIEWS_SETTINGS := PLATFORM_DIR SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES
+VIEWS_SETTINGS := PLATFORM_DIR SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
 
 .PHONY: views wre_tile-views
 views: wre_tile-views
-wre_tile-views: $(addprefix $(wre_tile_VIEWS)/,wre_tile.lef wre_tile_ss.lib wre_tile_ff.lib)
+wre_tile-views: $(addprefix $(wre_tile_VIEWS)/,wre_tile.lef wre_tile_ss.lib wre_tile_tt.lib wre_tile_ff.lib)
 
 # Write one corner in a session of its own: $(call tile_views,LIBRARY SETTING,LIBERTY,MORE VARIABLES).
 # With both corners loaded, the fast model would get the slow clock-to-output.
@@ -29,3 +29,7 @@ $(wre_tile_VIEWS)/wre_tile.lef $(wre_tile_VIEWS)/wre_tile_ss.lib &: $(wre_tile_D
 $(wre_tile_VIEWS)/wre_tile_ff.lib: $(wre_tile_DIR)/views.key
 	mkdir -p $(wre_tile_VIEWS)
 	$(call tile_views,FAST_LIB_FILES,$@)
+
+$(wre_tile_VIEWS)/wre_tile_tt.lib: $(wre_tile_DIR)/views.key
+	mkdir -p $(wre_tile_VIEWS)
+	$(call tile_views,TYPICAL_LIB_FILES,$@)

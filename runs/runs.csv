@@ -3,3 +3,11 @@ wre_tile_r01_first_place,2026-12-22,wre_tile,place,82.5,0,-6.5,,,2299,12700,firs
 wre_tile_r02_guides,2026-12-22,wre_tile,place,74.2,0,-5.8,,,2302,12747,lanes and register file guided during global placement
 wre_tile_r03_power_grid,2026-12-22,wre_tile,place,76.1,0,-6.0,,,2302,12747,M5 straps at 1.8 um and M6 at 2.7 um; estimated drop 34 to 7.9 mV
 wre_tile_r04_placed,2026-12-22,wre_tile,place,52.4,0,-6.9,,,2303,12749,die aspect 1.3; current placed tile
+wre_engine_r01_floorplan,2026-12-22,wre_engine,floorplan,,,,,,,,drawn stand-in tile 79.0 x 61.0 um; rows cut at the keep-out; grid reaches every tile and memory
+wre_engine_r02_place_a,2026-12-22,wre_engine,place,25.8,0,-15.9,3,,5009,30621,drawn stand-in tile; density 0.60
+wre_engine_r02_place_b,2026-12-22,wre_engine,place,30.9,0,-19.0,56,,5900,37988,views from an earlier tile placement; density 0.60
+wre_engine_r02_place_c,2026-12-22,wre_engine,place,-42.8,-91.9,-19.7,8,,5973,38514,density 0.50
+wre_engine_r02_place_d,2026-12-22,wre_engine,place,30.6,0,-19.4,13,,5928,38230,density 0.55; clock tree trial
+wre_engine_r02_place_e0,2026-12-22,wre_engine,place,-78.4,-147.4,-19.1,,,5950,38418,tile's own views; no setup repair after placement
+wre_engine_r02_place_e,2026-12-22,wre_engine,place,76.5,0,-19.5,30,,5933,37931,setup repair after placement; turned memory has no pin access
+wre_engine_r02_place_f,2026-12-22,wre_engine,place,75.0,0,-18.9,17,0,5973,38461,third source memory upright; trial route 0 violations

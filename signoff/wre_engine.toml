@@ -19,7 +19,7 @@ sdc = ["constraints/wre_engine.shift.sdc"]
 name = "wre_tile"
 lef = "build/wre_tile/views/wre_tile.lef"
 gds = "build/wre_tile/final.gds"
-lib = { slow = "build/wre_tile/views/wre_tile_ss.lib", fast = "build/wre_tile/views/wre_tile_ff.lib" }
+lib = { slow = "build/wre_tile/views/wre_tile_ss.lib", typical = "build/wre_tile/views/wre_tile_tt.lib", fast = "build/wre_tile/views/wre_tile_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -12,6 +12,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/wre_tile.sdc
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 MACRO_FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+MACRO_TYPICAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile_64x64
 
 # Floorplan, from the scanned netlist

@@ -1,0 +1,58 @@
+# Engine top
+
+export DESIGN_NAME = wre_engine
+export DESIGN_NICKNAME = wre_engine
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+TOP_FLOW_DIR := $(FLOW_DIR)/wre_engine
+
+# The reset synchronizers need the flop with asynchronous clear, which has no
+# scan twin and stays out of the chains
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+
+# Sources and constraints, with the tile as a hard macro
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell cat $(TOP_FLOW_DIR)/rtl.f))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/wre_engine.func.sdc
+
+# Tile views from the tile's own run
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/wre_tile/views
+TILE_LEF ?= $(TILE_VIEWS)/wre_tile.lef
+TILE_SLOW_LIB ?= $(TILE_VIEWS)/wre_tile_ss.lib
+TILE_FAST_LIB ?= $(TILE_VIEWS)/wre_tile_ff.lib
+
+# Memories
+MEMORIES = fakeram_256x64 fakeram7_128x64 fakeram7_64x28
+MEMORY_LIBS = $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+MACRO_LEFS = $(TILE_LEF) $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_SLOW_LIBS = $(MEMORY_LIBS) $(TILE_SLOW_LIB)
+MACRO_FAST_LIBS = $(MEMORY_LIBS) $(TILE_FAST_LIB)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Floorplan, from the tile's and the memories' LEFs
+FLOORPLAN_ARGS = --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --site $(PLACE_SITE) \
+  --channel 12 --aspect 1.2 --die-margin 5 --keepout 40 --memory-gap 4
+-include $(WORK_HOME)/floorplan/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement, with the top's own scan chains and no guides
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL =
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+
+# Clock tree: the memories hang on the register tree, and the ports are timed
+# again from the tree's mean arrival before repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/memory_clocks_off.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/memory_clocks_on.tcl
+
+# Final report, with resistance on the upper supply layers
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/upper_layers.tcl
+
+# Picture: the sequencer, the crossbar with the check, the streams, the tile
+# links and the APB side, each in a colour of its own
+export PICTURE_GROUPS = u_window_seq.* u_xbar.* u_conv_check.* u_src_ingress.* u_res_egress.* \
+  g_tile*u_link.* u_apb_slave.* u_csr.*
+export PICTURE_WIDTH = 600

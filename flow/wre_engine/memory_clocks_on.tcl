@@ -1,0 +1,69 @@
+# Memory clocks on the register tree
+
+set block [ord::get_db_block]
+
+# Nets of a clock's tree below its root, through buffers and inverters only,
+# so that gated branches are left out
+proc tree_nets {root} {
+  set found [list $root]
+  set work [list $root]
+  while {[llength $work]} {
+    set work [lassign $work net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+          lappend work [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Flop clock pins on those nets, with their places
+proc leaf_pins {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend pins [list $net $x $y]
+    }
+  }
+  return $pins
+}
+
+# Hang each memory on the leaf net of its nearest flop
+foreach entry $::memory_clocks {
+  lassign $entry name root
+  set leaves [leaf_pins [tree_nets [$block findNet $root]]]
+  if {![llength $leaves]} {
+    utl::error FLW 951 "memory clocks: no flop hangs on the tree of $root"
+  }
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] ok x y
+  set best ""
+  set distance ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+      set best $net
+    }
+  }
+  $pin connect $best
+  utl::info FLW 952 "memory clocks: $name on [$best getName]"
+}
+
+# Time the ports from the tree's mean arrival, then repair
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
