@@ -52,6 +52,7 @@ set channel_max_um 12.0
 set keepout_um 40.0
 
 # Read the layout
+if {![info exists ::env(LEFS)] || [llength $::env(LEFS)] == 0} { cannot "no LEF files given" }
 foreach lef $::env(LEFS) {
     if {![file exists $lef]} { cannot "missing LEF $lef" }
     read_lef $lef
