@@ -46,6 +46,11 @@ module wre_src_ingress (
   logic       half_done;
   logic       release_now;
   logic       room_next;
+  logic       accept;
+  logic       accept_last;
+  logic [8:0] accept_count;
+  logic [1:0] windows_held;
+  logic [1:0] windows_held_next;
 
   logic [7:0]  memory_addr;
   logic [63:0] memory_wdata;
@@ -55,7 +60,7 @@ module wre_src_ingress (
     if (!rst_n)
       taken_q <= 1'b0;
     else
-      taken_q <= src_valid & ready_q;
+      taken_q <= accept;
   end
 
   always_ff @(posedge clk) begin
@@ -174,6 +179,23 @@ module wre_src_ingress (
 
   assign window_ready = half_full[read_half];
 
+  // Count whole windows taken and not yet released, so that words still in the
+  // buffer count against the two halves and no third window is taken
+  assign accept = src_valid & ready_q;
+  assign accept_last = accept && accept_count == 9'd383;
+  assign windows_held_next = windows_held + 2'(accept_last) - 2'(release_now);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_count <= '0;
+      windows_held <= '0;
+    end else begin
+      if (accept)
+        accept_count <= accept_last ? 9'd0 : accept_count + 1'b1;
+      windows_held <= windows_held_next;
+    end
+  end
+
   // Offer a word only if the buffer can hold it and the word that may already be on the pins.
   assign room_next = buffer_count_next < COUNT_BITS'(BUFFER_DEPTH) - COUNT_BITS'(ready_q);
 
@@ -181,7 +203,7 @@ module wre_src_ingress (
     if (!rst_n)
       ready_q <= 1'b0;
     else
-      ready_q <= room_next && !(half_full_next[0] && half_full_next[1]);
+      ready_q <= room_next && windows_held_next != 2'd2 && !(half_full_next[0] && half_full_next[1]);
   end
 
   // Drive the three memories. Sample data comes straight from the macro outputs, which are
