@@ -65,7 +65,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=backpressure,restart,reconfig +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=stop,reset_compute +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=saturate +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/interface.rst",

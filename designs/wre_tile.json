@@ -54,7 +54,7 @@
     ],
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
     ]
   },
   "spec": "doc/interface.rst",
