@@ -2,10 +2,13 @@
 include = "signoff/wre_engine.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/wre_engine/synth.v"
-def = "build/wre_engine/final.def"
-gds = "build/wre_engine/final.gds"
+synth = "$build/wre_engine/synth.v"
+def = "$build/wre_engine/final.def"
+gds = "$build/wre_engine/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +20,9 @@ sdc = ["constraints/wre_engine.shift.sdc"]
 
 [[macro]]
 name = "wre_tile"
-lef = "build/wre_tile/views/wre_tile.lef"
-gds = "build/wre_tile/final.gds"
-lib = { slow = "build/wre_tile/views/wre_tile_ss.lib", typical = "build/wre_tile/views/wre_tile_tt.lib", fast = "build/wre_tile/views/wre_tile_ff.lib" }
+lef = "$build/wre_tile/views/wre_tile.lef"
+gds = "$build/wre_tile/final.gds"
+lib = { slow = "$build/wre_tile/views/wre_tile_ss.lib", typical = "$build/wre_tile/views/wre_tile_tt.lib", fast = "$build/wre_tile/views/wre_tile_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -2,10 +2,13 @@
 include = "signoff/wre_tile.limits.toml"
 design = "designs/wre_tile.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/wre_tile/synth.v"
-def = "build/wre_tile/final.def"
-gds = "build/wre_tile/final.gds"
+synth = "$build/wre_tile/synth.v"
+def = "$build/wre_tile/final.def"
+gds = "$build/wre_tile/final.gds"
 
 [[mode]]
 name = "func"
