@@ -58,6 +58,8 @@ A step evaluates eight dot products of ten terms each, 80 multiply-accumulates (
 
 Read to dependent write is six cycles, within the seven that the architecture allows. A step takes ``10 ceil(8 / LANES) + 8`` cycles, plus one where two lanes share a write port:
 
+The first synthesis chose three lanes, whose tile (11,886 cells) comes nearer the 24,000-cell estimate than two lanes (9,523 cells), see runs/wre_tile_lanes.rst.
+
 .. list-table:: Step length
    :header-rows: 1
 
@@ -74,7 +76,7 @@ Read to dependent write is six cycles, within the seven that the architecture al
      - 3, 3, 2
      - 39
 
-One lane misses the 48-cycle target. Two lanes meet it exactly, with the last register-file write of a step at cycle 45 and the next step's first read at cycle 48. The state is double-buffered in the register file: step ``k`` reads bank ``k mod 2`` and writes bank ``(k + 1) mod 2``, and the inputs of step ``k + 1`` are loaded into the other input bank during step ``k``.
+One lane misses the 48-cycle target, and two lanes meet it exactly. With three lanes, lane 2 runs one cycle behind lane 1 and shares its write port, and the step is 39 cycles. The state is double-buffered in the register file: step ``k`` reads bank ``k mod 2`` and writes bank ``(k + 1) mod 2``, and the inputs of step ``k + 1`` are loaded into the other input bank during step ``k``.
 
 Top
 ---
@@ -95,15 +97,19 @@ Budgets
      - 48 cycles with two lanes
    * - iteration with restore or commit
      - 32 steps plus 64 cycles (1,600)
-     - see the schedule below
+     - 1,248 cycles of steps plus 38 for a restore (1,286) or 13 for a commit (1,261)
    * - convergence decision
      - 10 cycles from the last flag to every tile
-     - see the schedule below
+     - the change words of step 31 reach the check at cycle 19 of the step, the decision is taken at cycle 22 and reaches the tiles with the next step command
+
+Within a step, counted from the cycle in which the step command leaves the sequencer's register, the tiles capture the command two cycles later, the change words are captured at cycle 19, and the prefetch of the next step starts at cycle 24 (samples captured at cycles 28 to 31, exchanged interface words at 33). No save or drain read is issued in cycle 14, because its answer would meet the change word. A restore sends the 36 state words after step 31 has ended and starts step 0 of the next iteration 38 cycles later. A commit starts the next window 13 cycles after step 31 ends, and the 48 save reads share the free link slots with the drain, ahead of it.
 
 Floorplan
 ---------
 
-The tile outline, the slot grid and the die follow from the scanned netlist and are derived in the floorplan scripts (flow/). The figures of the latest run are in runs/.
+The tile outline follows from the scanned netlist: 2,231 um2 of cells after the scan swap plus the memory with its halo (311 um2), at 66% of the free area and 1.3:1, give a die of 71.982 x 55.350 um with a 1.08 um margin (flow/floorplan.py). The waveform memory sits flush with the south-east corner, its pins facing west, and all 180 signal pins are on the south edge on M5. Lanes 0 and 1 are placed west and east, lane 2 north, and the register file between them.
+
+The top's slot grid is computed from the tile's LEF: four columns and four rows of tiles with 11.9 um channels, which give a core of 323.730 x 270.000 um and a die of 336.042 x 280.260 um (1.199:1). Tiles in the north row and in the middle rows of the west and east columns are placed as drawn (pins south), those of the south row mirrored (pins north). The 40 x 40 um keep-out lies in the north-east central slot, 41.9 um east and 33.6 um north of the die centre, blocked for cells and on M1 to M7. Two source memories stand on the west edge of the hub rows, north and south of the west channel mouth, and the third upright against the south edge of the south-west hub slot with its pins facing east, because turned on its side its pins had no routing access.
 
 Power
 -----
