@@ -97,6 +97,7 @@ $(eval $(call level_stages,wre_tile))
 
 include flow/views.mk
 include flow/wre_engine/engine.mk
+include tools/eqcheck.mk
 
 # Landing checks, as continuous integration runs them
 .PHONY: ci
