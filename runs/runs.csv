@@ -11,3 +11,6 @@ wre_engine_r02_place_d,2026-12-22,wre_engine,place,30.6,0,-19.4,13,,5928,38230,d
 wre_engine_r02_place_e0,2026-12-22,wre_engine,place,-78.4,-147.4,-19.1,,,5950,38418,tile's own views; no setup repair after placement
 wre_engine_r02_place_e,2026-12-22,wre_engine,place,76.5,0,-19.5,30,,5933,37931,setup repair after placement; turned memory has no pin access
 wre_engine_r02_place_f,2026-12-22,wre_engine,place,75.0,0,-18.9,17,0,5973,38461,third source memory upright; trial route 0 violations
+wre_engine_r03_ci_place,2026-12-22,wre_engine,place,65.5,0,-19.3,,,6055,38237,clean rebuild at 8 threads before the ingress change; every layout target item passed
+wre_ci_5069a13_tile,2026-12-22,wre_tile,place,52.4,0,-6.9,,,2303,12749,landing checks in a fresh clone of 5069a13; placed DEF equal to run r04
+wre_ci_5069a13_engine,2026-12-22,wre_engine,place,51.0,0,-19.0,,,5912,37303,landing checks in a fresh clone of 5069a13; early checks and layout targets passed
