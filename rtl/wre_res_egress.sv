@@ -61,6 +61,7 @@ module wre_res_egress #(
   logic [63:0]           fifo_word [FIFO_DEPTH];
   logic [INDEX_BITS-1:0] fifo_write_index;
   logic [INDEX_BITS-1:0] fifo_read_index;
+  logic [63:0]           fifo_head;
   logic [COUNT_BITS-1:0] fifo_count;
   logic [COUNT_BITS-1:0] fifo_count_next;
   logic                  fifo_push;
@@ -226,9 +227,18 @@ module wre_res_egress #(
       res_valid_q <= 1'b0;
   end
 
+  // Select the head entry by compare, so that read indexes past the last entry give 0, not x
+  always_comb begin
+    fifo_head = '0;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (fifo_read_index == INDEX_BITS'(i))
+        fifo_head = fifo_word[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (output_load)
-      res_data_q <= fifo_word[fifo_read_index];
+      res_data_q <= fifo_head;
   end
 
   assign res_valid = res_valid_q & rst_async_n;

@@ -85,11 +85,14 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 step model python3 -m pytest -q -p no:cacheprovider model
 
 # Specification checks on the sources and the testbench
-for level in wre_tile wre_engine; do
-  SIGNOFF_LOG=build/ci/$level.bench.signoff
-  export SIGNOFF_LOG
-  step "$level-bench" signoff_step "signoff/$level.toml" --only lock,design,bench --out "build/signoff/ci-$level-bench"
-done
+SIGNOFF_LOG=build/ci/wre_tile.bench.signoff
+export SIGNOFF_LOG
+step wre_tile-bench signoff_step signoff/wre_tile.toml --only lock,design,bench --out build/signoff/ci-wre_tile-bench
+
+# The engine's draw of mutants covers every module, the tile's included
+SIGNOFF_LOG=build/ci/wre_engine.bench.signoff
+export SIGNOFF_LOG
+step wre_engine-bench signoff_step signoff/wre_engine.toml --only lock,design,bench,mutants --out build/signoff/ci-wre_engine-bench
 
 # Flow at full size, as far as it goes
 step wre_tile-place make THREADS="$threads" wre_tile-place
