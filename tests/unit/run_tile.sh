@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Tile unit bench at every lane count
 #
-# Usage: tests/unit/run_tile.sh [verilator|poppy|both]
+# Usage: tests/unit/run_tile.sh [verilator|four-state|both]
 # TILE_BUILD sets the build folder (default build/tile_unit), SEED the random seed.
 set -u
 
@@ -10,7 +10,7 @@ build=${TILE_BUILD:-$root/build/tile_unit}
 seed=${SEED:-1}
 simulators=${1:-verilator}
 if [ "$simulators" = both ]; then
-  simulators="verilator poppy"
+  simulators="verilator four-state"
 fi
 
 sources=(
@@ -69,11 +69,10 @@ for simulator in $simulators; do
         fi
         timeout 300 "$work/obj_dir/tile_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1
         ;;
-      poppy)
+      four-state)
         # Four-state run from X, so no control output may stay unknown after reset
         printf '%s\n' "${sources[@]:1}" > "$work/files.f"
-        (cd "$work" && timeout 600 poppy sim -f files.f --top tile_tb -G LANES="$lanes" -G SEED="$seed" \
-            --seed "$seed" --threads 4 --build-threads 4) > "$log" 2>&1
+        timeout 600 "$root/tools/sim_four_state.sh" "$work" files.f tile_tb "$seed" LANES="$lanes" SEED="$seed" > "$log" 2>&1
         ;;
       *)
         echo "unknown simulator $simulator"
