@@ -14,3 +14,5 @@ wre_engine_r02_place_f,2026-12-22,wre_engine,place,75.0,0,-18.9,17,0,5973,38461,
 wre_engine_r03_ci_place,2026-12-22,wre_engine,place,65.5,0,-19.3,,,6055,38237,clean rebuild at 8 threads before the ingress change; every layout target item passed
 wre_ci_5069a13_tile,2026-12-22,wre_tile,place,52.4,0,-6.9,,,2303,12749,landing checks in a fresh clone of 5069a13; placed DEF equal to run r04
 wre_ci_5069a13_engine,2026-12-22,wre_engine,place,51.0,0,-19.0,,,5912,37303,landing checks in a fresh clone of 5069a13; early checks and layout targets passed
+wre_ci_c8f69dd_tile,2026-12-22,wre_tile,place,52.4,0,-6.9,,,2303,12749,landing checks in a fresh clone of c8f69dd: 14 passed 0 failed in 27 minutes
+wre_ci_c8f69dd_engine,2026-12-22,wre_engine,place,53.6,0,-19.1,,,5978,37236,landing checks in a fresh clone of c8f69dd; mutants passed with 3 survivors; both levels equivalent
