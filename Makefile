@@ -95,8 +95,9 @@ endef
 
 $(eval $(call level_stages,wre_tile))
 
-include flow/views.mk
 include flow/wre_engine/engine.mk
+include flow/backend.mk
+include flow/views.mk
 include tools/eqcheck.mk
 
 # Landing checks, as continuous integration runs them

@@ -19,8 +19,12 @@ set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram7_64x28
 set_timing_derate -cell_delay -early 0.90 $memories
 set_timing_derate -cell_delay -late 1.10 $memories
 
-# Hold scan enable low, so that only the functional paths through the scan flops are timed
-set_case_analysis 0 [get_ports scan_en]
+# Hold scan enable low, so that only the functional paths through the scan
+# flops are timed. The layout flow leaves it free, so that hold repair sees
+# the shift paths.
+if {![info exists ::env(SDC_SCAN_EN_FREE)] || !$::env(SDC_SCAN_EN_FREE)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

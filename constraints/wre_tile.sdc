@@ -29,8 +29,10 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# Hold scan enable low in func mode only, so that shift times it as a port
-if {$mode eq "func"} {
+# Hold scan enable low in func mode only, so that shift times it as a port.
+# The layout flow leaves it free, so that hold repair sees the shift paths.
+set scan_en_free [expr {[info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE)}]
+if {$mode eq "func" && !$scan_en_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 

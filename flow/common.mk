@@ -38,6 +38,22 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Constraints in the flow leave scan enable free, so that every stage
+# repairs hold on the shift paths as well
+export SDC_SCAN_EN_FREE = 1
+
+# Clock tree: the memories hang on the register tree, and the ports are timed
+# again from the tree's mean arrival before repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/memory_clocks_off.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+
+# Final report
+export SKIP_REPORT_METRICS = 1
+
 # Pictures
 export PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 export PICTURE_WIDTH = 400

@@ -11,17 +11,17 @@ foreach library $::env(VIEWS_LIBS) {
 read_db $::env(VIEWS_DB)
 utl::info FLW 960 "views: [llength $::env(VIEWS_LIBS)] libraries for [file tail $liberty]"
 
-# Read the level's constraints without port drivers
+# Read the routed level's parasitics and constraints, without port drivers,
+# with the clock propagated through its tree
+read_spef $::env(VIEWS_SPEF)
 set ::env(SDC_PORT_DRIVERS) 0
+set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
 
 # Release scan enable, which func mode holds at 0. The views then carry the
 # scan paths as well, so that the top can time its shift mode through them.
 unset_case_analysis [get_ports scan_en]
-
-# Estimate wires from placement
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
 # Write the timing model of this corner
 write_timing_model -library_name [file rootname [file tail $liberty]] $liberty

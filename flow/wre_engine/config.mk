@@ -13,7 +13,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell cat $(TOP_FLOW_DIR)/rtl.f))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/wre_engine.func.sdc
 
-# Tile views from the tile's own run
+# Tile views from the tile's own run, in the build that the Makefile names
 TILE_VIEWS ?= $(PROJECT_ROOT)/build/wre_tile/views
 TILE_LEF ?= $(TILE_VIEWS)/wre_tile.lef
 TILE_SLOW_LIB ?= $(TILE_VIEWS)/wre_tile_ss.lib
@@ -41,12 +41,6 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL =
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
-
-# Clock tree: the memories hang on the register tree, and the ports are timed
-# again from the tree's mean arrival before repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/memory_clocks_off.tcl
-export POST_CTS_TCL = $(TOP_FLOW_DIR)/memory_clocks_on.tcl
 
 # Final report, with resistance on the upper supply layers
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/upper_layers.tcl

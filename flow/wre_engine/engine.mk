@@ -4,7 +4,8 @@ wre_engine_DIR := $(BUILD)/wre_engine
 wre_engine_RESULTS := $(wre_engine_DIR)/results/asap7/wre_engine/base
 wre_engine_SDC := constraints/wre_engine.func.sdc
 
-# Views of the hardened tile, written by the tile's own run
+# Views of the hardened tile, written by the tile's own run in the same build
+export TILE_VIEWS := $(abspath $(BUILD)/wre_tile/views)
 wre_engine_TILE_VIEWS := $(addprefix $(BUILD)/wre_tile/views/,wre_tile.lef wre_tile_ss.lib wre_tile_ff.lib)
 
 .PHONY: wre_engine-synth wre_engine-floorplan wre_engine-place wre_engine-picture

@@ -1,4 +1,4 @@
-# Memory clocks on the register tree
+# Clock tree repair
 
 set block [ord::get_db_block]
 
@@ -40,12 +40,12 @@ proc leaf_pins {nets} {
 
 # Hang each memory on the leaf net of its nearest flop
 foreach entry $::memory_clocks {
-  lassign $entry name root
+  lassign $entry name pin_name root
   set leaves [leaf_pins [tree_nets [$block findNet $root]]]
   if {![llength $leaves]} {
     utl::error FLW 951 "memory clocks: no flop hangs on the tree of $root"
   }
-  set pin [[$block findInst $name] findITerm clk]
+  set pin [[$block findInst $name] findITerm $pin_name]
   lassign [$pin getAvgXY] ok x y
   set best ""
   set distance ""
@@ -58,7 +58,7 @@ foreach entry $::memory_clocks {
     }
   }
   $pin connect $best
-  utl::info FLW 952 "memory clocks: $name on [$best getName]"
+  utl::info FLW 952 "memory clocks: $name/$pin_name on [$best getName]"
 }
 
 # Time the ports from the tree's mean arrival, then repair
