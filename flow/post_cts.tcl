@@ -38,14 +38,18 @@ proc leaf_pins {nets} {
   return $pins
 }
 
-# Hang each memory on the leaf net of its nearest flop
+# Hang each memory on a buffer of its own beside the leaf buffer of its
+# nearest flop. On the leaf net itself the memory's wire slowed the edges of
+# that leaf's flops past the clock slew limit.
+set count 0
 foreach entry $::memory_clocks {
   lassign $entry name pin_name root
   set leaves [leaf_pins [tree_nets [$block findNet $root]]]
   if {![llength $leaves]} {
     utl::error FLW 951 "memory clocks: no flop hangs on the tree of $root"
   }
-  set pin [[$block findInst $name] findITerm $pin_name]
+  set memory [$block findInst $name]
+  set pin [$memory findITerm $pin_name]
   lassign [$pin getAvgXY] ok x y
   set best ""
   set distance ""
@@ -57,9 +61,42 @@ foreach entry $::memory_clocks {
       set best $net
     }
   }
-  $pin connect $best
-  utl::info FLW 952 "memory clocks: $name/$pin_name on [$best getName]"
+
+  # Find the leaf's buffer and the net that feeds it
+  set driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} {
+    $pin connect $best
+    utl::info FLW 952 "memory clocks: $name/$pin_name on [$best getName]"
+    continue
+  }
+  set feed ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set feed [$iterm getNet] }
+  }
+
+  # Reuse the buffer of the memory's other clock pin
+  set key "$name [$feed getName]"
+  if {![info exists memory_buffers($key)]} {
+    set buffer [odb::dbInst_create $block [$driver getMaster] memory_clock_buffer_$count]
+    set net [odb::dbNet_create $block memory_clock_net_$count]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $feed }
+      if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    $buffer setLocation [expr {$x - 2 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    set memory_buffers($key) $net
+    incr count
+  }
+  $pin connect $memory_buffers($key)
+  utl::info FLW 952 "memory clocks: $name/$pin_name on [$memory_buffers($key) getName] beside [$driver getName]"
 }
+global_connect
 
 # Time the ports from the tree's mean arrival, then repair
 set ::clock_tree_built 1

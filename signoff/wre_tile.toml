@@ -35,6 +35,21 @@ output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# Link words carry two 27-bit values, each in one 32-bit half of the 64-bit
+# bus (doc/interface.rst, Tile link). The five upper bits of each half are
+# driven low and never read.
+[[allow]]
+what = "constant_output"
+names = ["ex_data[27]", "ex_data[28]", "ex_data[29]", "ex_data[30]", "ex_data[31]",
+         "ex_data[59]", "ex_data[60]", "ex_data[61]", "ex_data[62]", "ex_data[63]"]
+reason = "upper five bits of each 32-bit half of the link word; the values are 27 bits wide"
+
+[[allow]]
+what = "unread_input"
+names = ["ld_data[27]", "ld_data[28]", "ld_data[29]", "ld_data[30]", "ld_data[31]",
+         "ld_data[59]", "ld_data[60]", "ld_data[61]", "ld_data[62]", "ld_data[63]"]
+reason = "upper five bits of each 32-bit half of the link word; the values are 27 bits wide"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
