@@ -14,8 +14,18 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_TYPICAL_LIBS)
 export ADDITIONAL_LEFS += $(MACRO_LEFS)
 
 # Flops without a scan twin stay out, like the platform's small cells. The
-# platform sets this list itself, so it is overridden here.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+# platform sets this list itself, so it is overridden here. The small cells
+# are barred by family, so that the delay cells (HB*xp67) stay free for hold
+# repair: with BUFx2 alone, the shift paths of the tile took 3,004 hold
+# buffers, 9.2% of its cell area.
+SMALL_CELLS = A2O1A1*xp* AOI*xp* OAI*xp* O2A1O1*xp* NAND*xp* NOR*xp* INVxp* HAxp* MAJIxp* \
+  XNOR2xp* XOR2xp*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(SMALL_CELLS)) \
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+# Buffer the ports with BUFx2, because port buffering would otherwise take
+# the smallest delay cell
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 
 # Synthesis
 export SYNTH_EFFORT = medium
@@ -48,7 +58,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/memory_clocks_off.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 10
 
 # Final report
