@@ -99,6 +99,7 @@ include flow/wre_engine/engine.mk
 include flow/backend.mk
 include flow/views.mk
 include tools/eqcheck.mk
+include scripts/checks.mk
 include tests/gate/gate.mk
 
 # Landing checks, as continuous integration runs them

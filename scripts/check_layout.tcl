@@ -1,13 +1,8 @@
-# Floorplan and scan targets
-#
-# Run in openroad with LEVEL (wre_tile or wre_engine), LEFS (technology LEF
-# first), DEF (the placed layout) and optionally FLOORPLAN_DEF (the layout
-# right after the floorplan, for the starting utilization) in the
-# environment. Every item prints PASS or FAIL; the script exits 1 on any
-# failure and 2 when it cannot judge.
+# Layout targets
 
 set failures 0
-set level $::env(LEVEL)
+set stage placed
+if {[info exists ::env(STAGE)]} { set stage $::env(STAGE) }
 
 proc result {ok item text} {
     global failures
@@ -38,18 +33,53 @@ proc box_of {rect} {
     list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
 }
 
+# Name the metal layer of a box, a via by its lower metal
+proc box_layer {box} {
+    if {![$box isVia]} { return [[$box getTechLayer] getName] }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    return [[$via getBottomLayer] getName]
+}
+
+# List {layer box} for every segment and via of a signal wire
+proc wire_shapes {wire} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    set found {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            lappend found [list $layer [box_of $shape]]
+        }
+    }
+    return $found
+}
+
 # Targets from the specification
+if {![info exists ::env(LEVEL)]} { cannot "LEVEL not given" }
+set level $::env(LEVEL)
 set targets {
     wre_tile   {aspect 1.3 utilization 66.0 top_layer M6 chains 7}
     wre_engine {aspect 1.2 utilization {} top_layer M7 chains 99}
 }
 if {![dict exists $targets $level]} { cannot "unknown level $level" }
+if {$stage ni {placed routed}} { cannot "unknown stage $stage" }
 set target [dict get $targets $level]
 set max_chain 500
 set slvt_share_max 32.0
 set hold_share_max 7.0
 set channel_max_um 12.0
 set keepout_um 40.0
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # Read the layout
 if {![info exists ::env(LEFS)] || [llength $::env(LEFS)] == 0} { cannot "no LEF files given" }
@@ -57,7 +87,7 @@ foreach lef $::env(LEFS) {
     if {![file exists $lef]} { cannot "missing LEF $lef" }
     read_lef $lef
 }
-if {![file exists $::env(DEF)]} { cannot "missing DEF $::env(DEF)" }
+if {![info exists ::env(DEF)] || ![file exists $::env(DEF)]} { cannot "missing DEF [array get ::env DEF]" }
 read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -66,6 +96,20 @@ set core [box_of [$block getCoreArea]]
 set die_w [um [expr {[lindex $die 2] - [lindex $die 0]}]]
 set die_h [um [expr {[lindex $die 3] - [lindex $die 1]}]]
 puts [format "Read %s: die %.2f x %.2f um" $::env(DEF) $die_w $die_h]
+
+# Count the signal nets that carry wires
+set signal_nets 0
+set wired_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr signal_nets
+    if {[$net getWire] ne "NULL"} { incr wired_nets }
+}
+puts "Found wires on $wired_nets of $signal_nets signal nets"
+if {$stage eq "routed" && $wired_nets < $signal_nets} {
+    cannot "$::env(DEF) is not routed: wires on $wired_nets of $signal_nets signal nets"
+}
 
 # Check the outline's aspect ratio
 set aspect [expr {$die_w / $die_h}]
@@ -81,11 +125,11 @@ foreach inst [$block getInsts] {
     set type [$master getType]
     if {$type eq "BLOCK" || [string match "BLOCK*" $type]} {
         lappend macros $inst
-    } elseif {$type eq "CORE"} {
+    } elseif {$type in {CORE CORE_TIEHIGH CORE_TIELOW}} {
         lappend cells $inst
     }
 }
-puts "Found [llength $cells] logic cells and [llength $macros] macros"
+puts "Found [llength $cells] logic cells and [llength $macros] macros (fill, decap and taps left out)"
 if {[llength $cells] == 0} { cannot "no logic cells in $::env(DEF)" }
 
 proc area_um2 {inst} {
@@ -113,7 +157,7 @@ set cell_area 0.0
 foreach inst $cells { set cell_area [expr {$cell_area + [area_um2 $inst]}] }
 set macro_area 0.0
 foreach inst $macros { set macro_area [expr {$macro_area + [area_um2 $inst]}] }
-puts [format "Placed utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+puts [format "Utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
 # Check the SLVT share of cells
@@ -125,15 +169,58 @@ set share [expr {100.0 * $slvt / [llength $cells]}]
 result [expr {$share <= $slvt_share_max}] cells/slvt_share \
     [format "%.1f%% of %d cells (limit %.0f%%)" $share [llength $cells] $slvt_share_max]
 
-# Check the hold-buffer share of the cell area
-if {$level eq "wre_tile"} {
-    set hold_area 0.0
-    foreach inst $cells {
-        if {[string match "hold*" [$inst getName]]} { set hold_area [expr {$hold_area + [area_um2 $inst]}] }
+# Count hold buffers
+#
+# Hold repair names every cell it inserts hold<N> at the top of the hierarchy,
+# and later resizing keeps the name, so every cell so named counts, whatever
+# its master now is.
+proc is_hold_buffer {inst} {
+    regexp {^hold[0-9]+$} [$inst getName]
+}
+
+# Find the pins that a hold buffer's chain finally drives
+proc hold_sinks {inst} {
+    set sinks {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set buffer [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$buffer getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            foreach bterm [$net getBTerms] { lappend sinks "port [$bterm getName]" }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                if {[is_hold_buffer [$load getInst]]} {
+                    lappend queue [$load getInst]
+                } else {
+                    lappend sinks "pin [[$load getMTerm] getName]"
+                }
+            }
+        }
     }
-    set share [expr {100.0 * $hold_area / $cell_area}]
-    result [expr {$share < $hold_share_max}] cells/hold_buffer_area \
-        [format "%.2f%% of the cell area (limit %.0f%%)" $share $hold_share_max]
+    return $sinks
+}
+
+set hold_area 0.0
+set hold_count 0
+set hold_scan 0
+foreach inst $cells {
+    if {![is_hold_buffer $inst]} continue
+    incr hold_count
+    set hold_area [expr {$hold_area + [area_um2 $inst]}]
+    set sinks [hold_sinks $inst]
+    if {[llength $sinks] && [llength [lsearch -all -inline -not -regexp $sinks {^(pin SI|port scan_out)}]] == 0} {
+        incr hold_scan
+    }
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+set text [format "%.2f%% of the cell area (limit %.0f%%): %d buffers, %.1f um2, %d of them on scan paths only" \
+    $share $hold_share_max $hold_count $hold_area $hold_scan]
+if {$level eq "wre_tile"} {
+    result [expr {$share < $hold_share_max}] cells/hold_buffer_area $text
+} else {
+    puts "Hold buffers $text, judged at the tile only"
 }
 
 # Check the routing layer setting
@@ -145,23 +232,31 @@ if {[info exists ::env(MAX_ROUTING_LAYER)]} {
     cannot "MAX_ROUTING_LAYER not given"
 }
 
-# Find the edge a box lies on
+# Find the edge a box lies on, or "inside" when it touches none
 proc edge_of {box} {
-    global die
+    global die dbu
     set gaps [list \
         west [expr {[lindex $box 0] - [lindex $die 0]}] \
         east [expr {[lindex $die 2] - [lindex $box 2]}] \
         south [expr {[lindex $box 1] - [lindex $die 1]}] \
         north [expr {[lindex $die 3] - [lindex $box 3]}]]
-    set best ""
-    set least ""
+    set best inside
+    set least [expr {0.5 * $dbu}]
     foreach {side gap} $gaps {
-        if {$least eq "" || $gap < $least} {
+        if {$gap <= $least} {
             set least $gap
             set best $side
         }
     }
     return $best
+}
+
+# Port sides: the tile faces the hub with its south edge, and the top takes
+# the source stream west, the result stream east and the rest south
+set port_sides {
+    wre_tile   {* south}
+    wre_engine {src_* west res_* east apb_* south clk south pclk south rst_n south
+                presetn south scan_* south}
 }
 
 # Check pin sides
@@ -173,20 +268,39 @@ foreach bterm [$block getBTerms] {
     set bbox [$bterm getBBox]
     if {$bbox eq "NULL"} { lappend wrong "$name:unplaced"; continue }
     set side [edge_of [box_of $bbox]]
-    if {$level eq "wre_tile"} {
-        set want south
-    } elseif {[string match "src_*" $name]} {
-        set want west
-    } elseif {[string match "res_*" $name]} {
-        set want east
-    } else {
-        set want south
+    set want ""
+    foreach {pattern edge} [dict get $port_sides $level] {
+        if {[string match $pattern [regsub {\[[0-9]+\]$} $name ""]]} {
+            set want $edge
+            break
+        }
     }
     incr pins
-    if {$side ne $want} { lappend wrong "$name:$side" }
+    if {$want eq ""} {
+        lappend wrong "$name:no side given"
+    } elseif {$side ne $want} {
+        lappend wrong "$name:$side"
+    }
 }
 result [expr {[llength $wrong] == 0 && $pins > 0}] pins/sides \
     "$pins signal pins, [llength $wrong] on a wrong edge [lrange $wrong 0 5]"
+
+# Group positions into slot lines, those within spread of the last one
+proc slot_lines {values spread} {
+    set lines {}
+    foreach value [lsort -real $values] {
+        if {![llength $lines] || $value - [lindex $lines end] > $spread} { lappend lines $value }
+    }
+    return $lines
+}
+
+proc slot_index {lines value} {
+    set best 0
+    for {set index 1} {$index < [llength $lines]} {incr index} {
+        if {abs($value - [lindex $lines $index]) < abs($value - [lindex $lines $best])} { set best $index }
+    }
+    return $best
+}
 
 # Find the side of a macro that holds its signal pins
 proc pin_side {inst} {
@@ -239,25 +353,29 @@ if {$level eq "wre_tile"} {
     }
     result [expr {[llength $tiles] == 12}] macros/tiles "[llength $tiles] tiles"
     result [expr {[llength $memories] == 5}] macros/memories "[llength $memories] memories"
+    if {![llength $tiles]} { cannot "no tiles in $::env(DEF)" }
     set xs {}
     set ys {}
     foreach inst $tiles {
         set box [box_of [$inst getBBox]]
-        lappend xs [lindex $box 0]
-        lappend ys [lindex $box 1]
+        lappend xs [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+        lappend ys [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
     }
-    set columns [lsort -integer -unique $xs]
-    set rows [lsort -integer -decreasing -unique $ys]
+    set tile_box [box_of [[lindex $tiles 0] getBBox]]
+    set columns [slot_lines $xs [expr {([lindex $tile_box 2] - [lindex $tile_box 0]) / 2.0}]]
+    set rows [slot_lines $ys [expr {([lindex $tile_box 3] - [lindex $tile_box 1]) / 2.0}]]
     result [expr {[llength $columns] == 4 && [llength $rows] == 4}] macros/grid \
         "[llength $columns] columns and [llength $rows] rows of tiles"
+    set slot {}
+    foreach inst $tiles x $xs y $ys {
+        dict set slot $inst [list [slot_index $columns $x] [slot_index $rows $y]]
+    }
 
     # Check orientations: pins toward the centre through at most one channel
     set wrong {}
     foreach inst $tiles {
-        set box [box_of [$inst getBBox]]
-        set column [lsearch $columns [lindex $box 0]]
-        set row [lsearch $rows [lindex $box 1]]
-        if {$row == 0 || ($row in {1 2} && $column in {0 3})} {
+        lassign [dict get $slot $inst] column row
+        if {$row == 3 || ($row in {1 2} && $column in {0 3})} {
             set want south
         } else {
             set want north
@@ -267,79 +385,131 @@ if {$level eq "wre_tile"} {
     }
     result [expr {[llength $wrong] == 0}] macros/tile_orientation "[llength $wrong] tiles facing the wrong way $wrong"
 
-    # Check channel widths between each tile and its nearest neighbour east and
-    # north; a gap wider than a tile is the hub, not a channel
-    set widest 0.0
+    # Check every channel between tiles in neighbouring slots. Tiles on either
+    # side of the hub are two slots apart and have no channel between them.
+    set widths {}
     set bad {}
     foreach a $tiles {
         set box_a [box_of [$a getBBox]]
-        set east ""
-        set north ""
+        lassign [dict get $slot $a] column_a row_a
         foreach b $tiles {
-            if {$a eq $b} continue
             set box_b [box_of [$b getBBox]]
-            set same_row [expr {[lindex $box_a 1] < [lindex $box_b 3] && [lindex $box_b 1] < [lindex $box_a 3]}]
-            set same_column [expr {[lindex $box_a 0] < [lindex $box_b 2] && [lindex $box_b 0] < [lindex $box_a 2]}]
-            if {$same_row && [lindex $box_b 0] >= [lindex $box_a 2]} {
+            lassign [dict get $slot $b] column_b row_b
+            if {$row_b == $row_a && $column_b == $column_a + 1} {
                 set gap [um [expr {[lindex $box_b 0] - [lindex $box_a 2]}]]
-                if {$east eq "" || $gap < $east} { set east $gap }
-            }
-            if {$same_column && [lindex $box_b 1] >= [lindex $box_a 3]} {
+            } elseif {$column_b == $column_a && $row_b == $row_a + 1} {
                 set gap [um [expr {[lindex $box_b 1] - [lindex $box_a 3]}]]
-                if {$north eq "" || $gap < $north} { set north $gap }
+            } else {
+                continue
             }
-        }
-        set tile_w [um [expr {[lindex $box_a 2] - [lindex $box_a 0]}]]
-        set tile_h [um [expr {[lindex $box_a 3] - [lindex $box_a 1]}]]
-        if {$east ne "" && $east > $tile_w} { set east "" }
-        if {$north ne "" && $north > $tile_h} { set north "" }
-        foreach gap [list $east $north] {
-            if {$gap eq ""} continue
-            if {$gap > $widest} { set widest $gap }
-            if {$gap > $channel_max_um} { lappend bad "[$a getName]:$gap" }
+            lappend widths $gap
+            if {$gap > $channel_max_um || $gap < 0} { lappend bad [format "%s-%s:%.2f" [$a getName] [$b getName] $gap] }
         }
     }
-    result [expr {[llength $bad] == 0}] floorplan/channels \
-        [format "widest %.2f um (limit %.0f um) %s" $widest $channel_max_um [lrange $bad 0 3]]
+    set widest [expr {[llength $widths] ? [tcl::mathfunc::max {*}$widths] : 0}]
+    set narrowest [expr {[llength $widths] ? [tcl::mathfunc::min {*}$widths] : 0}]
+    result [expr {[llength $bad] == 0 && [llength $widths] == 12}] floorplan/channels \
+        [format "%d channels from %.2f to %.2f um (limit %.0f um) %s" \
+            [llength $widths] $narrowest $widest $channel_max_um [lrange $bad 0 3]]
 
-    # Check the keep-out: a 40 um square, blocked for cells and M1 to M7
-    set keepout ""
+    # Find the keep-out: the floorplan's record, and the DEF's 40 um placement
+    # blockage, which must agree with it where both are given
+    set blocked ""
     foreach blockage [$block getBlockages] {
         set box [box_of [$blockage getBBox]]
         set w [um [expr {[lindex $box 2] - [lindex $box 0]}]]
         set h [um [expr {[lindex $box 3] - [lindex $box 1]}]]
-        if {abs($w - $keepout_um) < 0.5 && abs($h - $keepout_um) < 0.5} { set keepout $box }
+        if {abs($w - $keepout_um) < 0.5 && abs($h - $keepout_um) < 0.5} { set blocked $box }
     }
-    if {$keepout eq ""} {
-        result 0 keepout/blockage "no $keepout_um um placement blockage"
-    } else {
-        result 1 keepout/blockage [format "at (%.1f, %.1f) um" [um [lindex $keepout 0]] [um [lindex $keepout 1]]]
-        set inside {}
-        foreach inst [concat $cells $macros] {
-            if {[overlap [box_of [$inst getBBox]] $keepout]} { lappend inside [$inst getName] }
+    set recorded ""
+    if {[info exists ::env(KEEPOUT)] && [llength $::env(KEEPOUT)] == 4} {
+        foreach value $::env(KEEPOUT) { lappend recorded [expr {round($value * $dbu)}] }
+    }
+    if {$recorded eq "" && $blocked eq ""} {
+        cannot "no keep-out: KEEPOUT not given and no $keepout_um um placement blockage in $::env(DEF)"
+    }
+    set keepout [expr {$recorded ne "" ? $recorded : $blocked}]
+    set w [um [expr {[lindex $keepout 2] - [lindex $keepout 0]}]]
+    set h [um [expr {[lindex $keepout 3] - [lindex $keepout 1]}]]
+    set text [format "%.2f x %.2f um at (%.2f, %.2f) um" $w $h [um [lindex $keepout 0]] [um [lindex $keepout 1]]]
+    if {$blocked eq ""} {
+        append text ", from the floorplan's record (no placement blockage in the DEF)"
+    } elseif {$recorded ne "" && $recorded ne $blocked} {
+        append text [format ", but the DEF blocks (%.2f, %.2f) um" [um [lindex $blocked 0]] [um [lindex $blocked 1]]]
+    }
+    result [expr {abs($w - $keepout_um) < 0.5 && abs($h - $keepout_um) < 0.5 \
+        && ($blocked eq "" || $recorded eq "" || $recorded eq $blocked)}] keepout/outline $text
+
+    # Check no instance lies in it
+    set inside {}
+    foreach inst [$block getInsts] {
+        if {[overlap [box_of [$inst getBBox]] $keepout]} { lappend inside [$inst getName] }
+    }
+    result [expr {[llength $inside] == 0}] keepout/cells "[llength $inside] instances inside [lrange $inside 0 3]"
+
+    # Check the placed layout blocks M1 to M7 over it
+    set layers {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} continue
+        set rect [box_of $box]
+        if {[lindex $rect 0] <= [lindex $keepout 0] && [lindex $rect 1] <= [lindex $keepout 1] \
+            && [lindex $rect 2] >= [lindex $keepout 2] && [lindex $rect 3] >= [lindex $keepout 3]} {
+            lappend layers [$layer getName]
         }
-        result [expr {[llength $inside] == 0}] keepout/cells "[llength $inside] instances inside [lrange $inside 0 3]"
-        set layers {}
-        foreach obstruction [$block getObstructions] {
-            set box [$obstruction getBBox]
-            set layer [$box getTechLayer]
-            if {$layer eq "NULL"} continue
-            set rect [box_of $box]
-            if {[lindex $rect 0] <= [lindex $keepout 0] && [lindex $rect 1] <= [lindex $keepout 1] \
-                && [lindex $rect 2] >= [lindex $keepout 2] && [lindex $rect 3] >= [lindex $keepout 3]} {
-                lappend layers [$layer getName]
+    }
+    set missing {}
+    foreach layer $keepout_layers {
+        if {$layer ni $layers} { lappend missing $layer }
+    }
+
+    # The flow deletes every routing obstruction before it writes the
+    # final DEF, so a routed layout is judged by its wires alone
+    if {$stage eq "placed"} {
+        result [expr {[llength $missing] == 0}] keepout/routing "blocked on [lsort -unique $layers], missing $missing"
+    } else {
+        puts "Routing obstructions over the keep-out: [llength $layers] layers (not judged after routing)"
+    }
+
+    # Check no wire or via on M1 to M7 enters the keep-out
+    set inside {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        foreach shape [wire_shapes $wire] {
+            lassign $shape layer box
+            if {$layer in $keepout_layers && [overlap $box $keepout]} {
+                lappend inside "[$net getName]:$layer"
             }
         }
-        set missing {}
-        foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-            if {$layer ni $layers} { lappend missing $layer }
-        }
-        result [expr {[llength $missing] == 0}] keepout/routing "blocked on [lsort -unique $layers], missing $missing"
-        set cx [expr {([lindex $keepout 0] + [lindex $keepout 2] - [lindex $die 0] - [lindex $die 2]) / 2.0}]
-        set cy [expr {([lindex $keepout 1] + [lindex $keepout 3] - [lindex $die 1] - [lindex $die 3]) / 2.0}]
-        result [expr {$cx > 0 && $cy > 0}] keepout/position \
-            [format "centre %.1f um east and %.1f um north of the die centre" [um $cx] [um $cy]]
     }
+    result [expr {[llength $inside] == 0}] keepout/signal_wires \
+        "[llength $inside] wire and via shapes inside on $keepout_layers, of $wired_nets routed nets [lrange $inside 0 3]"
+
+    # Check no supply strap, rail or via on M1 to M7 enters it
+    set inside {}
+    set supply_boxes 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                incr supply_boxes
+                set layer [box_layer $box]
+                if {$layer in $keepout_layers && [overlap [box_of $box] $keepout]} {
+                    lappend inside "[$net getName]:$layer"
+                }
+            }
+        }
+    }
+    if {$supply_boxes == 0} { cannot "no supply wires in $::env(DEF)" }
+    result [expr {[llength $inside] == 0}] keepout/supply_wires \
+        "[llength $inside] of $supply_boxes supply shapes inside on $keepout_layers [lrange [lsort -unique $inside] 0 3]"
+    set cx [expr {([lindex $keepout 0] + [lindex $keepout 2] - [lindex $die 0] - [lindex $die 2]) / 2.0}]
+    set cy [expr {([lindex $keepout 1] + [lindex $keepout 3] - [lindex $die 1] - [lindex $die 3]) / 2.0}]
+    result [expr {$cx > 0 && $cy > 0}] keepout/position \
+        [format "centre %.1f um east and %.1f um north of the die centre" [um $cx] [um $cy]]
 }
 
 # Trace the scan chains from scan_in to scan_out

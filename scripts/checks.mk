@@ -1,0 +1,102 @@
+# Project checks on the routed levels
+
+CHECK_THREADS := 2
+CHECK_JOBS := 2
+CHECKS_DIR = $(BUILD)/checks
+CHECK_MODES := func shift
+CHECK_CORNERS := slow fast
+
+# Routed views that the checks read
+TILE_DIR = $(BUILD)/wre_tile
+TOP_DIR = $(BUILD)/wre_engine
+SIGNOFF_DIR = $(BUILD)/signoff
+
+# Print a setting of a level's flow: $(call flow_value,LEVEL,NAME)
+flow_value = $$($(call flow,$(1),print-$(2)) | cut -d: -f2-)
+
+# Layout check settings of a routed level: $(call layout_env,LEVEL)
+layout_env = LEVEL=$(1) STAGE=routed DEF=$(BUILD)/$(1)/final.def CHECK_THREADS=$(CHECK_THREADS) \
+  LEFS="$(call flow_value,$(1),PICTURE_LEFS)" \
+  MAX_ROUTING_LAYER="$$($(call flow,$(1),print-MAX_ROUTING_LAYER) | cut -d: -f2- | tr -d ' ')" \
+  FLOORPLAN_UTILIZATION="$$(awk '$$1 == "utilization" { print 100 * $$2 }' $(BUILD)/$(1)/floorplan/floorplan.txt)" \
+  KEEPOUT="$$(awk '$$1 == "keepout_um" { print $$2, $$3, $$4, $$5 }' $(BUILD)/$(1)/floorplan/floorplan.txt)"
+
+# Libraries of a corner for flat timing, both levels: $(call flat_libs,SLOW or FAST)
+flat_libs = $(call flow_value,wre_tile,$(1)_LIB_FILES) $(call flow_value,wre_engine,$(1)_LIB_FILES)
+
+.PHONY: checks checks-faults wre_tile-targets wre_engine-targets path-groups flat-timing ir-split \
+  wre_tile-targets-faults wre_engine-targets-faults path-groups-faults flat-timing-faults ir-split-faults
+checks: wre_tile-targets wre_engine-targets path-groups flat-timing ir-split
+checks-faults: wre_tile-targets-faults wre_engine-targets-faults path-groups-faults flat-timing-faults \
+  ir-split-faults
+
+# Run one check at a time, since flat timing already runs CHECK_JOBS sessions
+.NOTPARALLEL: checks checks-faults
+
+# Layout targets of a routed level
+wre_tile-targets wre_engine-targets: %-targets:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(call layout_env,$*) \
+	  $(OPENROAD) -threads $(CHECK_THREADS) -exit -no_init scripts/check_layout.tcl | tee $(CHECKS_DIR)/$*.targets.log
+
+# Register-file path groups of the tile, every mode and corner
+path-groups:
+	mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    log=$(CHECKS_DIR)/path_groups.$$mode.$$corner.log; \
+	    if [ $$corner = slow ]; then libs="$(call flow_value,wre_tile,SLOW_LIB_FILES)"; \
+	    else libs="$(call flow_value,wre_tile,FAST_LIB_FILES)"; fi; \
+	    MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC=constraints/wre_tile.sdc \
+	    NETLIST=$(TILE_DIR)/final.v SPEF=$(TILE_DIR)/final.spef \
+	      sta -threads $(CHECK_THREADS) -no_init -exit scripts/path_groups.tcl > $$log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) ' $$log; \
+	    grep -q '^PATH GROUPS PASS' $$log || { echo "FAIL  $$mode $$corner, log in $$log"; failed=1; }; \
+	  done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PATH GROUPS PASS"; else echo "PATH GROUPS FAIL"; fi; \
+	exit $$failed
+
+# Flat timing of the top with every tile's routed netlist, against the top's own
+flat-timing:
+	mkdir -p $(CHECKS_DIR)/flat
+	set -o pipefail; python3 scripts/flat_timing.py --out $(CHECKS_DIR)/flat \
+	  --jobs $(CHECK_JOBS) --threads $(CHECK_THREADS) --modes $(CHECK_MODES) \
+	  --slow-libs $(call flat_libs,SLOW) --fast-libs $(call flat_libs,FAST) \
+	  --tile-netlist $(TILE_DIR)/final.v --tile-spef $(TILE_DIR)/final.spef \
+	  --top-netlist $(TOP_DIR)/final.v --top-spef $(TOP_DIR)/final.spef \
+	  --top-report $(SIGNOFF_DIR)/wre_engine/report.json --tile-report $(SIGNOFF_DIR)/wre_tile/report.json \
+	  | tee $(CHECKS_DIR)/flat_timing.log
+
+# Static IR drop of both levels against their shares of the rail, from
+# sign-off reports of the routed layouts
+ir_reports = --tile $(SIGNOFF_DIR)/wre_tile/report.json --tile-def $(TILE_DIR)/final.def \
+  --top $(SIGNOFF_DIR)/wre_engine/report.json --top-def $(TOP_DIR)/final.def
+
+ir-split:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/ir_split.py $(ir_reports) | tee $(CHECKS_DIR)/ir_split.log
+
+# Each check against its planted faults
+wre_tile-targets-faults wre_engine-targets-faults: %-targets-faults:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(call layout_env,$*) python3 tests/layout_faults.py | tee $(CHECKS_DIR)/$*.faults.log
+
+path-groups-faults:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; MODE=func CORNER=slow LIBS="$(call flow_value,wre_tile,SLOW_LIB_FILES)" \
+	SDC=constraints/wre_tile.sdc NETLIST=$(TILE_DIR)/final.v SPEF=$(TILE_DIR)/final.spef \
+	CHECK_THREADS=$(CHECK_THREADS) python3 tests/path_groups_faults.py | tee $(CHECKS_DIR)/path_groups.faults.log
+
+flat-timing-faults:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; LIBS="$(call flat_libs,SLOW)" \
+	TILE_NETLIST=$(TILE_DIR)/final.v TILE_SPEF=$(TILE_DIR)/final.spef \
+	TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
+	CHECK_THREADS=$(CHECK_THREADS) JOBS=$(CHECK_JOBS) python3 tests/flat_timing_faults.py \
+	  | tee $(CHECKS_DIR)/flat_timing.faults.log
+
+ir-split-faults:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 tests/ir_split_faults.py $(ir_reports) | tee $(CHECKS_DIR)/ir_split.faults.log
