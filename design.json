@@ -65,10 +65,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=backpressure,restart,reconfig +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=workload,backpressure,restart,reconfig +seed=1 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=stop,reset_compute +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=saturate +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=saturate,margins +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ]

@@ -54,7 +54,11 @@
     ],
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
+      "+test=workload,backpressure,restart,reconfig +seed=1 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=stop,reset_compute +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=saturate,margins +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/interface.rst",

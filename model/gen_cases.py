@@ -233,11 +233,11 @@ def workload_case(config, source):
 
 # Restart
 def restart_case(config, source):
-    windows = WORKLOAD_WINDOWS // 2 * 2
+    windows = 4
     first = windows // 2 * wre.WINDOW_WORDS
     case = build(
         "restart",
-        "The workload stopped after 3 windows and started again with no APB writes",
+        "The workload stopped after 2 windows and started again with no APB writes",
         [
             Segment(config.apb_writes(), source[:first]),
             Segment([], source[first:windows * wre.WINDOW_WORDS]),
@@ -250,16 +250,16 @@ def restart_case(config, source):
 
 def restart_held_case(config, source):
     config = wre.Config(config.coefficients, config.coupling, config.thresholds, 1, config.start)
-    first = 2 * wre.WINDOW_WORDS
+    first = 3 * wre.WINDOW_WORDS
     source = source[:2 * first]
     case = build(
         "restart_held",
-        "Limit 1, stopped after 2 windows and started again from the saved held values",
+        "Limit 1, stopped after 3 windows and started again from the saved held values",
         [Segment(config.apb_writes(), source[:first]), Segment([], source[first:])],
     )
     straight, _ = wre.simulate(config, source)
     assert case.results == straight, "restart differs from an uninterrupted run"
-    assert iteration_counts(case) == [1] * 4
+    assert iteration_counts(case) == [1] * 6
 
     # Confirm the case would catch a start that kept the initial held values
     engine = wre.Engine()
@@ -331,7 +331,11 @@ def reconfig_case(config, source):
 # port 4 is 1.9 v0 from port 2, so port 4 settles in the third iteration after
 # clipping high and then low. Port 6 is 1.5 s0 and clips while s0 is 50.
 # Port 8 is s0 - 1.5 v0 fed back on itself and never converges once s0 is 60.
+# In tiles 5 to 7 two state rows are 1.9 s0 and 1.9 s1 and each output shows
+# half of one of them. In window 1 the samples are 50.0 and -50.0, so every
+# state row clips, each lane clipping one row high and one low.
 SATURATE_LIMIT = 4
+SATURATE_STATE_ROWS = {5: (0, 3), 6: (1, 2), 7: (4, 5)}
 
 
 def saturate_config():
@@ -349,8 +353,14 @@ def saturate_config():
     coupling[4] = (2, True)
     coupling[8] = (8, True)
 
-    # Tiles 5 to 11 filter their samples without coupling
-    for tile in range(5, TILES):
+    # Tiles 5 to 7 clip their states on large samples
+    for tile, rows in SATURATE_STATE_ROWS.items():
+        for n, row in enumerate(rows):
+            coefs[tile][TERMS * row + 6 + n] = coef_from_real(1.9)
+            coefs[tile][60 + TERMS * n + row] = coef_from_real(0.5)
+
+    # Tiles 8 to 11 filter their samples without coupling
+    for tile in range(8, TILES):
         coefs[tile][0] = coef_from_real(0.5)
         coefs[tile][6] = coef_from_real(0.25)
         coefs[tile][60 + 0] = coef_from_real(1.0)
@@ -372,7 +382,8 @@ def saturate_source():
     rng = random.Random(7)
     plan = [
         {0: (-10.0, 60.0), 3: (0.0, 0.0), 4: (0.0, 0.0)},
-        {0: (-10.0, 60.0), 3: (50.0, 0.0), 4: (0.0, 0.0)},
+        {0: (-10.0, 60.0), 3: (50.0, 0.0), 4: (0.0, 0.0), 5: (50.0, -50.0), 6: (-50.0, 50.0),
+         7: (50.0, -50.0)},
         {0: (30.0, -60.0), 3: (0.0, 0.0), 4: (60.0, 0.0)},
     ]
     words = []
@@ -389,7 +400,8 @@ def saturate_case():
     case = build(
         "saturate",
         "Outputs clip in early iterations only, port 1 swings from -60.0 to +60.0, port 4 from "
-        "the top of the range to the bottom, and window 0 converges in its last allowed iteration",
+        "the top of the range to the bottom, window 0 converges in its last allowed iteration, "
+        "and in window 1 every state row of tiles 5 to 7 clips, high or low",
         [Segment(config.apb_writes(), saturate_source())],
     )
     first, second, third = case.trace
@@ -404,8 +416,224 @@ def saturate_case():
     assert first.iterations[1].outputs[4][0] == wre.VALUE_MIN
 
     assert second.committed.saturated
+    clipped = {wre.round_shift(coef_from_real(0.5) * value) for value in (wre.VALUE_MAX, wre.VALUE_MIN)}
+    for tile in SATURATE_STATE_ROWS:
+        outputs = second.committed.outputs
+        assert {outputs[2 * tile][STEPS - 1], outputs[2 * tile + 1][STEPS - 1]} == clipped, tile
     assert any(it.saturated for it in third.iterations[:-1]) and not third.committed.saturated
     assert case.flags == wre.FLAG_SATURATED | wre.FLAG_NOT_CONVERGED
+    return case
+
+
+# Rounding and threshold margins
+#
+# Every tile runs one model in which each row's sum keeps the low 16 bits of a
+# sample as its remainder: x_r[k+1] = s0 / 2^16 for every state row,
+# y0 = s0 + sum(x) + s1 / 2^16 and y1 = s1 - sum(x) + s0 / 2^16, in value
+# units. The low bits of the samples then set the remainder of every row and
+# bits 0 and 16 set the parity of its quotient, so the steps walk through
+# remainders just above a tie (one bit below the half set), ties and values
+# just below a tie, with even and odd quotients.
+#
+# With limit 1 each window is one iteration, and its header shows whether any
+# port exceeded. Window w (0 to 23) moves port w at one step between -64.0 and
+# the top of the range: up for port 2 t + (t mod 2) of tile t and down for its
+# other port, so every tile and each output of a tile is seen moving both
+# ways. Either is a change of 2^27 - 1, one more than every threshold, so the
+# window reports a port over only if every bit of that change, taken in
+# either direction, reaches the comparison. The last two windows move every
+# port up by exactly the threshold and then down by it, and must converge.
+MARGIN_LIMIT = 1
+MARGIN_THRESHOLD = wre.CHANGE_MAX - 1
+MARGIN_ALL_STEP = 16
+MARGIN_PROBES = PORTS
+HALF = 1 << (wre.ROUND_SHIFT - 1)
+STICKY_BITS = wre.ROUND_SHIFT - 1
+
+
+def margin_coefficients():
+    one = coef_from_real(1.0)
+    coefs = [0] * wre.COEFS
+    for r in range(STATES):
+        coefs[TERMS * r + 6] = 1
+    for j in range(STATES):
+        coefs[60 + j] = one
+        coefs[70 + j] = -one
+    coefs[66] = one
+    coefs[67] = 1
+    coefs[77] = one
+    coefs[76] = 1
+    return coefs
+
+
+def tile_step(coefs, x, s0, s1):
+    """One step of a tile with zero interface inputs: (x_next, y, row sums)."""
+    operands = x + [s0, s1, 0, 0]
+    sums = []
+    values = []
+    for r in range(wre.ROWS):
+        row = coefs[TERMS * r:TERMS * (r + 1)]
+        sums.append(sum(c * v for c, v in zip(row, operands)))
+        value, clipped = wre.row_result(row, operands)
+        assert not clipped
+        values.append(value)
+    return values[:STATES], values[6:], sums
+
+
+def round_value(raw):
+    return wre.round_shift(raw)
+
+
+# Low 16 bits of a sample: one bit below the half, a tie, and just below a tie
+def margin_pattern(rng):
+    choice = rng.randrange(STICKY_BITS + 3)
+    if choice < STICKY_BITS:
+        return HALF | (1 << choice)
+    if choice == STICKY_BITS:
+        return HALF
+    if choice == STICKY_BITS + 1:
+        return HALF - 1
+    return rng.getrandbits(wre.ROUND_SHIFT)
+
+
+def margin_sample(rng, low, bit16):
+    high = rng.randint(-32, 31)
+    return (high << 17) | (bit16 << 16) | low
+
+
+# A normal step chooses the remainders at random and, mostly, the parities that
+# leave the quotient of each row even.
+def margin_normal(rng):
+    low0 = margin_pattern(rng)
+    low1 = margin_pattern(rng)
+    if rng.random() < 0.75:
+        bit16_0 = low1 & 1
+        bit16_1 = low0 & 1
+    else:
+        bit16_0 = rng.getrandbits(1)
+        bit16_1 = rng.getrandbits(1)
+    return margin_sample(rng, low0, bit16_0), margin_sample(rng, low1, bit16_1)
+
+
+# Samples that put given values on the ports: y0 = total + s0 + r(s1) and
+# y1 = s1 - total + r(s0), with total the sum of the states
+def margin_solve(rng, x, target0, target1):
+    total = sum(x)
+    low = rng.randrange(HALF)
+    if target1 is None:
+        s1 = -total * (1 << wre.ROUND_SHIFT) + low
+        return target0 - total - round_value(s1), s1
+    if target0 is None:
+        s0 = total * (1 << wre.ROUND_SHIFT) + low
+        return s0, target1 + total - round_value(s0)
+    s0 = target0 - total
+    s1 = target1 + total
+    for _ in range(4):
+        s0 = target0 - total - round_value(s1)
+        s1 = target1 + total - round_value(s0)
+    return s0, s1
+
+
+def margin_windows():
+    # Probe w moves port w at one step, from the value that the window before
+    # left on it at its last step
+    def probe(w):
+        step = 1 + (7 * w + 3) % 29
+        if w % 2 == (w // 2) % 2:
+            return step, wre.VALUE_MIN, wre.VALUE_MAX
+        return step, wre.VALUE_MAX, wre.VALUE_MIN
+
+    rng = random.Random(41)
+    coefs = margin_coefficients()
+    states = [[rng.randint(-40, 40)] * STATES for _ in range(TILES)]
+    held = [uniform_value(rng, -3.0, 3.0) for _ in range(PORTS)]
+    held[0] = probe(0)[1]
+    start = wre.start_words_from(states, held)
+
+    # Every port goes up by the threshold and then down by it. Both ports of a
+    # tile move the same way, because opposite targets at one step would need
+    # samples out of range.
+    exact_ends = [wre.VALUE_MIN, wre.VALUE_MIN]
+    exact_moved = [wre.VALUE_MAX - 1, wre.VALUE_MAX - 1]
+
+    windows = MARGIN_PROBES + 2
+    events = {}
+    source = []
+    for w in range(windows):
+        samples = [[None] * STEPS for _ in range(TILES)]
+        for tile in range(TILES):
+            x = states[tile]
+            for step in range(STEPS):
+                targets = [None, None]
+                if w < MARGIN_PROBES and w // 2 == tile:
+                    probe_step, _, value = probe(w)
+                    if step == probe_step:
+                        targets[w % 2] = value
+                if step == STEPS - 1 and w < MARGIN_PROBES - 1 and (w + 1) // 2 == tile:
+                    _, value, _ = probe(w + 1)
+                    targets[(w + 1) % 2] = value
+                if step == STEPS - 1 and w == MARGIN_PROBES - 1:
+                    targets = list(exact_ends)
+                if w == MARGIN_PROBES and step in (MARGIN_ALL_STEP, STEPS - 1):
+                    targets = list(exact_moved)
+                if w == MARGIN_PROBES + 1 and step == MARGIN_ALL_STEP:
+                    targets = list(exact_ends)
+                if targets == [None, None]:
+                    s0, s1 = margin_normal(rng)
+                else:
+                    s0, s1 = margin_solve(rng, x, *targets)
+                assert wre.VALUE_MIN <= s0 <= wre.VALUE_MAX and wre.VALUE_MIN <= s1 <= wre.VALUE_MAX
+                x, y, sums = tile_step(coefs, x, s0, s1)
+                for n in range(2):
+                    if targets[n] is not None:
+                        assert y[n] == targets[n], (w, tile, step, n)
+                for r, total in enumerate(sums):
+                    remainder = total & ((1 << wre.ROUND_SHIFT) - 1)
+                    even = not (total >> wre.ROUND_SHIFT) & 1
+                    key = (tile, r)
+                    events.setdefault(key, set()).add((remainder, even))
+                samples[tile][step] = (s0, s1)
+            states[tile] = x
+        source += pack_sources(samples)
+
+    # Every row of every tile sees each sticky bit alone above a tie with an
+    # even quotient, and ties with both parities
+    for key, seen in events.items():
+        for bit in range(STICKY_BITS):
+            assert (HALF | (1 << bit), True) in seen, (key, bit)
+        assert (HALF, True) in seen and (HALF, False) in seen, key
+        assert (HALF - 1, True) in seen or (HALF - 1, False) in seen, key
+    assert len(events) == TILES * wre.ROWS
+
+    config = wre.Config()
+    config.coefficients = [list(coefs) for _ in range(TILES)]
+    config.coupling = [(0, False)] * PORTS
+    config.thresholds = [MARGIN_THRESHOLD] * PORTS
+    config.limit = MARGIN_LIMIT
+    config.start = start
+    return config, source
+
+
+def margins_case():
+    config, source = margin_windows()
+    case = build(
+        "margins",
+        "Limit 1. Every row of every tile rounds sums one bit above a tie and ties of both "
+        "parities, window w (0 to 23) takes port w exactly one over its threshold, upward or "
+        "downward so that each tile sees both, and windows 24 and 25 move every port up and "
+        "then down by exactly its threshold",
+        [Segment(config.apb_writes(), source)],
+    )
+    assert len(case.trace) == MARGIN_PROBES + 2
+    for w, record in enumerate(case.trace):
+        iteration = record.committed
+        assert len(record.iterations) == 1 and not iteration.saturated
+        if w < MARGIN_PROBES:
+            assert iteration.exceeded == [p == w for p in range(PORTS)], w
+            assert iteration.changes[w] == MARGIN_THRESHOLD + 1
+        else:
+            assert not any(iteration.exceeded)
+            assert iteration.changes == [MARGIN_THRESHOLD] * PORTS
     return case
 
 
@@ -590,6 +818,7 @@ def main():
         short_case(short_config, short_source),
         restart_held_case(workload_config, workload_source_words),
         coef_keep_case(short_config, short_source),
+        margins_case(),
     ]
 
     # Write them out

@@ -1,21 +1,20 @@
 #!/usr/bin/env bash
 # Engine testbench runs
 #
-# TB_BUILD sets the build folder (default /var/cache/wre/h_tb), and TB_RUNS
+# TB_BUILD sets the build folder (default build/tb), and TB_RUNS
 # a space-separated subset of run names to run instead of all of them.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${TB_BUILD:-/var/cache/wre/h_tb}
+build=${TB_BUILD:-$root/build/tb}
 period_ns=0.9009
 mkdir -p "$build"
 cd "$root"
 
 runs=(
-  "workload|+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
-  "restart|+test=backpressure,restart,reconfig +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+  "workload|+test=workload,backpressure,restart,reconfig +seed=1 +verilator+rand+reset+2 +verilator+seed+4"
   "control|+test=stop,reset_compute +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
-  "saturate|+test=saturate +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+  "saturate|+test=saturate,margins +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
   "reset_sweep_1|+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
   "reset_sweep_2|+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
 )
@@ -23,8 +22,9 @@ runs=(
 # Build once
 echo "== build in $build/obj"
 start=$(date +%s.%N)
-# The options and the -O1 compile follow the sign-off build, so run times compare.
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
+# The options and the -O1 compile follow the sign-off build. Sign-off's runs
+# still take longer, so tb/README.rst gives both.
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --x-initial unique --x-assign unique \
     --output-split-cfuncs 1000 --top-module wre_engine_tb \
     -f tb/files.f --Mdir "$build/obj" -o wre_engine_tb > "$build/build.log" 2>&1; then

@@ -30,9 +30,10 @@ module wre_engine_tb;
   // Step and iteration limits, three lanes
   localparam int STEP_LIMIT      = 39;
   localparam int ITERATION_LIMIT = 1312;
+  localparam int ITERATION_BOUND = 1600;
   localparam real RESET_LOW_NS   = 30.0;
   localparam real PCLK_SLOW_NS   = 10.0;
-  localparam real PCLK_FAST_NS   = 1.0;
+  localparam real PCLK_FAST_NS   = 0.9009;
   localparam real APB_SKEW_NS    = 0.5;
 
   typedef enum int {
@@ -98,7 +99,8 @@ module wre_engine_tb;
   int    seed;
   real   clk_period;
   real   pclk_period;
-  real   bulk_pclk_period;
+  real   pclk_config_period;
+  bit    compute_marked;
   real   watchdog_ns;
   bit    finished;
   bit    armed;
@@ -275,6 +277,15 @@ module wre_engine_tb;
                    case_windows, apb_words.size()));
   endtask
 
+  function automatic int case_max_iterations();
+    int most;
+    most = 1;
+    foreach (header_words[w])
+      if (int'(header_words[w][47:32]) > most)
+        most = int'(header_words[w][47:32]);
+    return most;
+  endfunction
+
   function automatic int case_limit(input int segment);
     int limit;
     limit = LIMIT_RESET;
@@ -297,15 +308,31 @@ module wre_engine_tb;
     end
   endtask
 
-  // The pclk phase is offset so that the two clocks seldom share an instant.
+  // At 100 MHz the pclk edges keep 37 ps off the grid of clk edges, so that
+  // the two clocks seldom share an instant. The fast pclk is the inverse of
+  // clk instead: its edges then fall in the time steps of clk edges and cost
+  // no evaluation of the design of their own. Every phase lasts at least one
+  // time step across a change of speed.
   task automatic run_pclk();
+    bit followed;
     #(1.237);
+    followed = 0;
     forever begin
+      if (pclk_period == PCLK_FAST_NS) begin
+        @(negedge clk);
+        followed = 1;
+      end
       pclk_edges++;
       pclk = 1'b1;
-      #(pclk_period / 2.0);
+      if (pclk_period == PCLK_FAST_NS)
+        @(posedge clk);
+      else
+        #(pclk_period / 2.0);
       pclk = 1'b0;
-      #(pclk_period / 2.0);
+      if (pclk_period != PCLK_FAST_NS) begin
+        #(pclk_period / 2.0 + (followed ? 0.037 : 0.0));
+        followed = 0;
+      end
     end
   endtask
 
@@ -346,19 +373,28 @@ module wre_engine_tb;
   always @(posedge rst_n)
     rst_rise_edge = pclk_edges;
 
-  // The APB master shares presetn, so it drops its request at once.
+  // The APB master shares presetn, so it drops its request at once, except
+  // where a test gives it a reset of its own.
+  bit master_keeps_access;
+
   always @(negedge presetn) begin
     prst_fall_count++;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    if (!master_keeps_access) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
   end
 
   always @(posedge presetn)
     prst_rise_edge = pclk_edges;
 
+  // The slave leaves reset at the second pclk edge after presetn rises, so the
+  // first answer it can give is seen at the fourth.
   always @(posedge pclk) begin
     if (armed && presetn === 1'b0 && prst_low_edges >= 1 && apb_pready !== 1'b0)
       fail("apb_pready high while presetn is low");
+    if (armed && presetn === 1'b1 && pclk_edges - prst_rise_edge <= 3 && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready high at pclk edge %0d after presetn rose", pclk_edges - prst_rise_edge));
     if (armed && presetn === 1'b1 && $isunknown(apb_pready))
       fail("apb_pready unknown");
     if (presetn === 1'b0)
@@ -832,10 +868,14 @@ module wre_engine_tb;
     apb_pwdata = random_word();
   endtask
 
-  // Inputs change this long after the pclk edge. Verilator applies a
-  // coroutine's nonblocking writes before the design samples the same edge.
+  // Inputs change this long after the pclk edge, or at its falling edge when
+  // pclk follows clk. Verilator applies a coroutine's nonblocking writes
+  // before the design samples the same edge.
   task automatic apb_skew();
-    #(APB_SKEW_NS);
+    if (pclk_period == PCLK_FAST_NS)
+      @(negedge pclk);
+    else
+      #(APB_SKEW_NS);
   endtask
 
   // One transfer. in_reset: the compute reset was certainly seen during it,
@@ -1169,7 +1209,7 @@ module wre_engine_tb;
     real         pclk_before;
 
     pclk_before = pclk_period;
-    pclk_period = bulk_pclk_period;
+    pclk_period = pclk_config_period;
 
     // Coefficients survive stops and compute resets, so a value the engine
     // already holds is not written again. This keeps cases that share their
@@ -1206,7 +1246,7 @@ module wre_engine_tb;
     reg_kind_t   kind;
     real         pclk_before;
     pclk_before = pclk_period;
-    pclk_period = bulk_pclk_period;
+    pclk_period = pclk_config_period;
     for (int i = 0; i < apb_count[0]; i++) begin
       word = apb_words[apb_first[0] + i];
       kind = decode(word[45:32], index);
@@ -1275,8 +1315,10 @@ module wre_engine_tb;
   // Checks once stopped with every result taken
   task automatic serve_check_quiet(input int windows_since_reset);
     logic [31:0] data;
-    bit          err;
+    real         pclk_before;
     clk_wait(40);
+    pclk_before = pclk_period;
+    pclk_period = pclk_config_period;
     serve_expect_value(ADDR_STATUS, 32'hFFFF_FFFB, 32'h0, "STATUS when stopped and drained");
     serve_expect_value(ADDR_WINDOWS, 32'hFFFF_FFFF, 32'(windows_since_reset), "WINDOWS");
     serve_expect_value(ADDR_FLAGS, 32'h2, {30'h0, flags_lower[1], 1'b0}, "FLAGS not converged bit");
@@ -1284,6 +1326,7 @@ module wre_engine_tb;
     apb_read(ADDR_LIMIT, data);
     apb_read(ADDR_ITER_CYCLES, data);
     apb_read(ADDR_STEP_CYCLES, data);
+    pclk_period = pclk_before;
     if (res_valid === 1'b1)
       fail("a result word is offered after the last expected one");
   endtask
@@ -1293,7 +1336,7 @@ module wre_engine_tb;
     logic [31:0] high;
     real         pclk_before;
     pclk_before = pclk_period;
-    pclk_period = bulk_pclk_period;
+    pclk_period = pclk_config_period;
     for (int m = 0; m < START_COUNT; m++) begin
       apb_read(ADDR_START + 14'(8 * m), low);
       apb_read(ADDR_START + 14'(8 * m + 4), high);
@@ -1306,16 +1349,23 @@ module wre_engine_tb;
     note("window-start memory matches after the last segment");
   endtask
 
-  // Run every segment of the loaded case from a stopped engine
+  // Run the segments of the loaded case from run_first_segment on, from a
+  // stopped engine. A later first segment needs reset_between and an engine
+  // that holds the configuration of the segments before it.
+  int run_first_segment;
+
   task automatic serve_run_case(input bit reset_between, input bit read_back);
-    int first_window;
-    int last;
-    int allow;
+    int  first_window;
+    int  last;
+    int  allow;
+    real pclk_before;
     first_window = 0;
-    sink_restart(0);
-    source_restart(0);
+    for (int s = 0; s < run_first_segment; s++)
+      first_window += segment_windows[s];
+    sink_restart(RESULT_WORDS * first_window);
+    source_restart(WINDOW_WORDS * first_window);
     src_allow = 0;
-    for (int s = 0; s < segment_windows.size(); s++) begin
+    for (int s = run_first_segment; s < segment_windows.size(); s++) begin
       if (s > 0 && reset_between) begin
         note($sformatf("compute reset before segment %0d", s));
         @(posedge clk);
@@ -1323,14 +1373,21 @@ module wre_engine_tb;
         compute_reset_at(RESET_LOW_NS);
         sink_restart(RESULT_WORDS * first_window);
         source_restart(WINDOW_WORDS * first_window);
+        pclk_before = pclk_period;
+        pclk_period = pclk_config_period;
         wait_apb_clear_of_reset();
         serve_check_reset_values();
+        pclk_period = pclk_before;
       end
       serve_configure(s, read_back);
       if (WINDOW_WORDS * (first_window + segment_windows[s]) > src_allow)
         src_allow = WINDOW_WORDS * (first_window + segment_windows[s]);
       note($sformatf("segment %0d: start, windows %0d to %0d", s, first_window,
                      first_window + segment_windows[s] - 1));
+      // Mark where the first computation starts, after the configuration,
+      // so that the power window leaves the APB configuration out
+      if (!compute_marked)
+        $display("FIGURE compute_start_ns %0d", longint'($realtime));
       serve_start_engine();
       last = first_window + segment_windows[s] - 1;
       allow = 0;
@@ -1341,6 +1398,10 @@ module wre_engine_tb;
       first_window = last + 1;
       wait_results(RESULT_WORDS * first_window, 60000.0);
       note($sformatf("segment %0d: stopped, %0d result words checked", s, res_next));
+      if (!compute_marked) begin
+        compute_marked = 1;
+        $display("FIGURE compute_end_ns %0d", longint'($realtime));
+      end
       serve_check_quiet(first_window - res_base_window);
     end
     serve_check_start_final();
@@ -1456,9 +1517,10 @@ module wre_engine_tb;
   // ---------------------------------------------------------------- tests
 
   // A test that follows another in the same run starts from an rst_n pulse,
-  // which keeps the coefficients the earlier test wrote.
+  // which keeps the coefficients the earlier test wrote. Each test's time
+  // limit is about twice its own length, so that a hang ends soon.
   task automatic begin_test(input real limit_ns);
-    watchdog_ns = $realtime + limit_ns;
+    watchdog_ns = $realtime + limit_ns * (pclk_config_period > PCLK_FAST_NS ? 10.0 : 1.0);
     if (!armed) begin
       power_up(0, 0);
       return;
@@ -1469,6 +1531,7 @@ module wre_engine_tb;
 
   // Clear the window count between cases without losing the coefficients
   task automatic reset_between_cases();
+    real pclk_before;
     note("compute reset before the next case");
     src_allow = 0;
     @(posedge clk);
@@ -1476,8 +1539,11 @@ module wre_engine_tb;
     compute_reset_at(RESET_LOW_NS);
     sink_restart(0);
     source_restart(0);
+    pclk_before = pclk_period;
+    pclk_period = pclk_config_period;
     wait_apb_clear_of_reset();
     check_reset_values();
+    pclk_period = pclk_before;
   endtask
 
   task automatic test_workload();
@@ -1489,8 +1555,7 @@ module wre_engine_tb;
     int          measured;
 
     pclk_period = PCLK_SLOW_NS;
-    bulk_pclk_period = PCLK_SLOW_NS;
-    begin_test(250.0e3);
+    begin_test(60.0e3);
     load_case("workload");
     stream_random(30, 8, 75, 2, 24);
     src_long_gap_percent = 1;
@@ -1550,7 +1615,7 @@ module wre_engine_tb;
   // coef_keep case, which relies on the coefficients surviving rst_n
   task automatic test_reset_compute();
     pclk_period = PCLK_SLOW_NS;
-    begin_test(150.0e3);
+    begin_test(60.0e3);
     load_case("short");
     configure(0, 0);
     stream_random(30, 6, 70, 2, 16);
@@ -1613,12 +1678,14 @@ module wre_engine_tb;
     check_quiet(case_windows);
     check_start_final();
 
-    // Same coefficients, an rst_n pulse between its segments
+    // Segment 0 of coef_keep is the short case just run, so only its rst_n
+    // pulse and segment 1 follow
     pclk_period = PCLK_SLOW_NS;
-    reset_between_cases();
     load_case("coef_keep");
     stream_random(20, 6, 80, 2, 16);
+    run_first_segment = 1;
     run_case(1, 0);
+    run_first_segment = 0;
   endtask
 
   // Pulse presetn in mid-traffic, early and late in the pclk cycle, each time
@@ -1662,7 +1729,7 @@ module wre_engine_tb;
 
   task automatic test_reset_apb();
     pclk_period = PCLK_SLOW_NS;
-    begin_test(150.0e3);
+    begin_test(50.0e3);
     load_case("short");
     configure(0, 0);
     stream_random(30, 6, 70, 2, 16);
@@ -1760,10 +1827,72 @@ module wre_engine_tb;
     apb_read(addr, second);
   endtask
 
+  // A master on a reset of its own keeps its access phase through a pulse of
+  // both resets. The slave must not answer before its presetn synchronizer has
+  // released it, and must then refuse the access while the compute domain is
+  // still in reset.
+  task automatic held_access_across_resets(input bit write);
+    logic [31:0] data;
+    int          waits;
+    wait (!apb_busy);
+    apb_busy = 1;
+    master_keeps_access = 1;
+
+    // Setup and access phases
+    @(posedge pclk);
+    apb_skew();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = ADDR_LIMIT;
+    apb_pwdata = 32'd77;
+    @(posedge pclk);
+    apb_skew();
+    apb_penable = 1'b1;
+    @(posedge pclk);
+
+    // Both resets while the access phase waits
+    #(0.3 * pclk_period);
+    if (write)
+      note("both resets fall during a write held by a master on its own reset");
+    else
+      note("both resets fall during a read held by a master on its own reset");
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    note_compute_reset();
+    note_apb_reset();
+    #(RESET_LOW_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+
+    // Refused once the slave is out of reset
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1)
+        break;
+      waits++;
+      if (waits > 12)
+        fail("held access not answered after both resets");
+    end
+    if (apb_pslverr !== 1'b1)
+      fail("held access served while the compute domain was in reset");
+    note($sformatf("held access refused at pclk edge %0d after the resets rose", waits + 1));
+    apb_skew();
+    apb_idle();
+    master_keeps_access = 0;
+    apb_end_time = $realtime;
+    apb_busy = 0;
+
+    // The refused write left LIMIT at its reset value
+    wait_apb_clear_of_reset();
+    apb_read(ADDR_LIMIT, data);
+  endtask
+
   task automatic test_reset_sweep();
     int span;
     pclk_period = PCLK_SLOW_NS;
-    watchdog_ns = $realtime + 100.0e3;
+    watchdog_ns = $realtime + 30.0e3;
     power_up(1, seed % 2 == 0);
     check_reset_values();
 
@@ -1789,35 +1918,40 @@ module wre_engine_tb;
       end
     end
     note("sweep done");
+    held_access_across_resets(seed % 2 == 1);
     check_reset_values();
-
-
   endtask
 
-  // Result back-pressure across commits and source starvation
+  // Result back-pressure across commits and source starvation. The case runs
+  // as one segment, which gives the same results as its two. Source words are
+  // counted from the start of the case, because an earlier test may have sent
+  // some.
   task automatic test_backpressure();
     logic [31:0] windows;
     logic [31:0] status;
     longint      taken;
     int          last_windows;
     int          same;
+    int          poll;
     realtime     deadline;
     pclk_period = PCLK_SLOW_NS;
-    begin_test(150.0e3);
-    load_case("workload");
+    begin_test(60.0e3);
+    load_case("restart_held");
     configure(0, 0);
     src_allow = source_words.size();
     res_hold = 1;
     start_engine();
 
-    // Hold results until the engine stalls
-    note("holding res_ready low");
+    // Hold results until the engine stalls. A window count that stays put for
+    // longer than the longest window of the case means a stall.
+    poll = ITERATION_BOUND * case_max_iterations() + 100;
+    note($sformatf("holding res_ready low, polling WINDOWS every %0d cycles", poll));
     last_windows = -1;
     same = 0;
     deadline = $realtime + 60000.0;
     while (same < 2) begin
-      clk_wait(3000);
-      taken = src_taken_total;
+      clk_wait(poll);
+      taken = src_next;
       apb_read(ADDR_WINDOWS, windows);
       if (taken > WINDOW_WORDS * (longint'(windows) + 2))
         fail($sformatf("%0d source words taken with %0d windows committed", taken, windows));
@@ -1830,7 +1964,7 @@ module wre_engine_tb;
         fail("engine never waited for the result stream");
     end
     expect_value(ADDR_STATUS, 32'hB, 32'h9, "STATUS while stalled on results");
-    note($sformatf("stalled at %0d windows with %0d source words taken", last_windows, src_taken_total));
+    note($sformatf("stalled at %0d windows with %0d source words taken", last_windows, src_next));
     if (last_windows >= case_windows)
       fail("the case ended before the result stream was held long enough");
     if (res_valid !== 1'b1)
@@ -1845,12 +1979,12 @@ module wre_engine_tb;
     forever begin
       clk_wait(500);
       apb_read(ADDR_WINDOWS, windows);
-      if (longint'(windows) >= src_taken_total / WINDOW_WORDS)
+      if (int'(windows) >= src_next / WINDOW_WORDS)
         break;
       if ($realtime > deadline)
         fail("engine never used the buffered windows");
     end
-    clk_wait(1500);
+    clk_wait(1000);
     if (res_next != RESULT_WORDS * int'(windows))
       fail($sformatf("%0d result words after %0d windows", res_next, windows));
     if (src_next < src_allow) begin
@@ -1870,7 +2004,7 @@ module wre_engine_tb;
 
   task automatic test_restart();
     pclk_period = PCLK_SLOW_NS;
-    begin_test(150.0e3);
+    begin_test(60.0e3);
     load_case("restart");
     stream_random(20, 6, 80, 2, 16);
     run_case(0, 0);
@@ -1890,8 +2024,8 @@ module wre_engine_tb;
     bit          err;
     int          index;
     logic [13:0] invalid [14];
-    pclk_period = PCLK_FAST_NS;
-    begin_test(150.0e3);
+    pclk_period = pclk_config_period;
+    begin_test(50.0e3);
     load_case("reconfig");
     stream_random(20, 6, 80, 2, 16);
     invalid = '{14'h001C, 14'h03FC, 14'h0460, 14'h04FC, 14'h0560, 14'h0980, 14'h1000,
@@ -1981,7 +2115,7 @@ module wre_engine_tb;
     int          saturated;
     int          at_limit;
     pclk_period = PCLK_SLOW_NS;
-    begin_test(150.0e3);
+    begin_test(60.0e3);
     load_case("saturate");
     stream_random(20, 6, 80, 2, 16);
     run_case(0, 0);
@@ -2007,11 +2141,20 @@ module wre_engine_tb;
     expect_value(ADDR_FLAGS, 32'hFFFF_FFFF, 32'h0, "FLAGS after clearing bit 1");
   endtask
 
+  // Rounding margins in every row and a change one over each threshold
+  task automatic test_margins();
+    pclk_period = PCLK_SLOW_NS;
+    begin_test(70.0e3);
+    load_case("margins");
+    stream_random(20, 6, 80, 2, 16);
+    run_case(0, 0);
+  endtask
+
   // Stops while waiting for source words and the CTRL corner cases
   task automatic test_stop();
     logic [31:0] data;
-    pclk_period = PCLK_FAST_NS;
-    begin_test(250.0e3);
+    pclk_period = pclk_config_period;
+    begin_test(50.0e3);
     load_case("short");
     stream_random(20, 6, 80, 2, 16);
     configure(0, 0);
@@ -2075,7 +2218,7 @@ module wre_engine_tb;
   // rst_n keeps the coefficients, coupling and thresholds
   task automatic test_coef_keep();
     pclk_period = PCLK_SLOW_NS;
-    begin_test(250.0e3);
+    begin_test(60.0e3);
     load_case("coef_keep");
     stream_random(20, 6, 80, 2, 16);
     run_case(1, 0);
@@ -2094,11 +2237,13 @@ module wre_engine_tb;
       clk_period = 0.9009;
     if (!$value$plusargs("cases=%s", cases_dir))
       cases_dir = "tests/cases";
+    if (!$value$plusargs("config_pclk_ns=%f", pclk_config_period))
+      pclk_config_period = PCLK_FAST_NS;
+    compute_marked = 0;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(seed) * 32'h2545_F491};
     if (rng_state == 0)
       rng_state = 64'h1;
     pclk_period = PCLK_SLOW_NS;
-    bulk_pclk_period = PCLK_FAST_NS;
     watchdog_ns = 100.0e3;
 
     // Counters and bookkeeping
@@ -2110,6 +2255,7 @@ module wre_engine_tb;
     prst_fall_count = 0;
     prst_low_edges = 0;
     apb_busy = 0;
+    master_keeps_access = 0;
     apb_end_time = -1.0;
     apb_drive_edge = 0;
     apb_drive_count = 0;
@@ -2158,6 +2304,7 @@ module wre_engine_tb;
     operation_pending = 0;
     operations_posted = 0;
     operations_done = 0;
+    run_first_segment = 0;
     fork
       run_clk();
       run_pclk();
@@ -2189,6 +2336,7 @@ module wre_engine_tb;
         "restart":       test_restart();
         "reconfig":      test_reconfig();
         "saturate":      test_saturate();
+        "margins":       test_margins();
         "stop":          test_stop();
         "coef_keep":     test_coef_keep();
         default:         fail($sformatf("unknown test %s", name));
