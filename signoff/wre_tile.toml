@@ -72,3 +72,9 @@ model = ["models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
+
+# Measured from the first start of the engine to its last result, as at the top
+[power]
+workload = "+test=workload +seed=1 +config_pclk_ns=10"
+from_ns = "compute_start_ns"
+to_ns = "compute_end_ns"
