@@ -45,38 +45,14 @@ step() {
   return 1
 }
 
-# Require a sign-off verdict of PASS, OPEN or PARTIAL from a run's last line
+# Require a sign-off verdict of PASS or OPEN from a run's last line
 signoff_step() {
   signoff run -j "$threads" "$@" > "$SIGNOFF_LOG" 2>&1
   local code=$?
   cat "$SIGNOFF_LOG"
   local verdict
   verdict=$(tail -n 1 "$SIGNOFF_LOG")
-  [ $code -eq 0 ] && [[ $verdict =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
-}
-
-# Point the layout check at a level's placed layout and settings
-layout_env() {
-  local level=$1
-  local settings
-  settings=$(make -s --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
-    WORK_HOME="$PWD/build/$level" print-PICTURE_LEFS print-MAX_ROUTING_LAYER)
-  LEVEL=$level
-  LEFS=$(sed -n 's/^PICTURE_LEFS: *//p' <<< "$settings")
-  MAX_ROUTING_LAYER=$(sed -n 's/^MAX_ROUTING_LAYER: *//p' <<< "$settings" | tr -d ' ')
-  DEF=build/$level/placed.def
-  FLOORPLAN_UTILIZATION=$(awk '$1 == "utilization" { print 100 * $2 }' "build/$level/floorplan/floorplan.txt")
-  export LEVEL LEFS DEF FLOORPLAN_UTILIZATION MAX_ROUTING_LAYER
-}
-
-check_layout() {
-  layout_env "$1"
-  openroad -exit -no_init scripts/check_layout.tcl
-}
-
-layout_faults() {
-  layout_env "$1"
-  python3 tests/layout_faults.py
+  [ $code -eq 0 ] && [[ $verdict =~ ^SIGNOFF\ (PASS|OPEN) ]]
 }
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -84,33 +60,23 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 # Reference model
 step model python3 -m pytest -q -p no:cacheprovider model
 
-# Specification checks on the sources and the testbench
-SIGNOFF_LOG=build/ci/wre_tile.bench.signoff
-export SIGNOFF_LOG
-step wre_tile-bench signoff_step signoff/wre_tile.toml --only lock,design,bench --out build/signoff/ci-wre_tile-bench
+# Flow at full size, from the RTL to the GDS and the tile's hand-off views
+step wre_tile-flow make THREADS="$threads" wre_tile-final wre_tile-views
+step wre_engine-flow make THREADS="$threads" wre_engine-final
 
-# The engine's draw of mutants covers every module, the tile's included
-SIGNOFF_LOG=build/ci/wre_engine.bench.signoff
-export SIGNOFF_LOG
-step wre_engine-bench signoff_step signoff/wre_engine.toml --only lock,design,bench,mutants --out build/signoff/ci-wre_engine-bench
-
-# Flow at full size, as far as it goes
-step wre_tile-place make THREADS="$threads" wre_tile-place
-step wre_tile-views make THREADS="$threads" wre_tile-views
-step wre_engine-place make THREADS="$threads" wre_engine-place
-
-# Constraints and taps on the placed layouts
+# Whole sign-off of each level, the tile first, since the top's levels check
+# reads the tile's run. The figures are compared with runs/signoff.csv.
 for level in wre_tile wre_engine; do
-  SIGNOFF_LOG=build/ci/$level.early.signoff
+  SIGNOFF_LOG=build/ci/$level.signoff
   export SIGNOFF_LOG
-  step "$level-early" signoff_step "signoff/$level.toml" --early "build/$level/placed.def" --out "build/signoff/ci-$level-early"
+  step "$level-signoff" signoff_step "signoff/$level.toml"
 done
 
-# Floorplan and scan targets, and the check against planted faults
-for level in wre_tile wre_engine; do
-  step "$level-layout" check_layout "$level"
-  step "$level-layout-faults" layout_faults "$level"
-done
+# Targets that sign-off does not measure, and each check against its faults
+step checks make CHECK_THREADS=4 checks
+step checks-faults make CHECK_THREADS=4 checks-faults
+step gate make gate
+step gate-faults make gate-faults
 
 # Last netlists against the RTL
 step wre_tile-equiv make THREADS="$threads" wre_tile-equiv
