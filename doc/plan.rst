@@ -31,6 +31,8 @@ Clocks and resets
 
 ``rst_n`` and ``presetn`` assert asynchronously at the pin and are released through a two-flop synchronizer in their own domain. The synchronizers are the only flip-flops with an asynchronous reset and stay out of the scan chains. Every other flip-flop uses the synchronized reset as a synchronous reset, because the ASAP7 scan flip-flops have no asynchronous reset. The synchronized compute reset is pipelined to the tiles. Clock gates whose flip-flops have a reset OR the reset into their enable, so that those flip-flops see edges during reset. Gates of flip-flops without a reset (register file, coefficient bank, coupling and threshold copies) have no reset term, so a compute reset leaves their contents alone.
 
+Each level builds its own ``clk`` tree from BUFx12 buffers, timed on M5, where it is routed. The memories' clock pins are taken off the net before the tree is built and hung afterwards on buffers of their own beside the leaf buffer of the nearest flip-flop, because the tree builder would otherwise give them a macro tree of their own, clocked far ahead of the flip-flops. At the top, the tiles' clock pins are balanced with the insertion delay that their Liberty views give (about 150 ps at SS inside the tile), so that a tile's flip-flops and the top's are clocked within a few picoseconds of each other. After the tree, the constraints are read again with the propagated clock, and setup and hold are repaired.
+
 The APB slave crosses to ``clk`` with a four-phase request and acknowledge handshake through two-flop synchronizers. Address, data and direction are held while the request is high, and read data and error while the acknowledge is high. The ``pclk`` side holds its own copy of the compute reset, so that it refuses accesses and drops a pending request while the compute domain is in reset. Each reset must be low for at least 30 ns, three ``pclk`` periods: the ``pclk`` side clears its request at one of its edges while the compute reset is low, and the compute domain sees the cleared request before it leaves reset.
 
 Tile
@@ -107,16 +109,23 @@ Within a step, counted from the cycle in which the step command leaves the seque
 Floorplan
 ---------
 
-The tile outline follows from the scanned netlist: 2,231 um2 of cells after the scan swap plus the memory with its halo (311 um2), at 66% of the free area and 1.3:1, give a die of 71.982 x 55.350 um with a 1.08 um margin (flow/floorplan.py). The waveform memory sits flush with the south-east corner, its pins facing west, and all 180 signal pins are on the south edge on M5. Lanes 0 and 1 are placed west and east, lane 2 north, and the register file between them.
+The tile outline follows from the scanned netlist: 2,219 um2 of cells after the scan swap plus the memory with its halo (311 um2), at 66% of the free area and 1.3:1, give a die of 71.604 x 55.080 um and a core of 69.444 x 52.920 um, with a 1.08 um margin (flow/floorplan.py). The waveform memory sits flush with the south-east corner, its pins facing west, and all 180 signal pins are on the south edge on M5. Lanes 0 and 1 are placed west and east, lane 2 north, and the register file between them.
 
-The top's slot grid is computed from the tile's LEF: four columns and four rows of tiles with 11.9 um channels, which give a core of 323.730 x 270.000 um and a die of 336.042 x 280.260 um (1.199:1). Tiles in the north row and in the middle rows of the west and east columns are placed as drawn (pins south), those of the south row mirrored (pins north). The 40 x 40 um keep-out lies in the north-east central slot, 41.9 um east and 33.6 um north of the die centre, blocked for cells and on M1 to M7. Two source memories stand on the west edge of the hub rows, north and south of the west channel mouth, and the third upright against the south edge of the south-west hub slot with its pins facing east, because turned on its side its pins had no routing access.
+The top's slot grid is computed from the tile's LEF: four columns and four rows of tiles with channels of 11.916 um (across) and 11.880 um (upright), which give a core of 322.164 x 268.650 um and a die of 334.476 x 278.910 um (1.199:1). Tiles in the north row and in the middle rows of the west and east columns are placed as drawn (pins south), those of the south row mirrored (pins north). The 40 x 40 um keep-out lies in the north-east central slot, 41.7 um east and 33.2 um north of the die centre, blocked for cells and on M1 to M7. Two source memories stand on the west edge of the hub rows, north and south of the west channel mouth, and the third upright against the south edge of the south-west hub slot with its pins facing east, because turned on its side its pins had no routing access.
 
 Power
 -----
 
 The static IR-drop limit of 3% per rail is shared: 1% in the tile and 2% in the top, because the drops of the two levels add. For IR analysis the memories draw 2 mW per 64x64 and for the 128x64, 3 mW per 256x64 and 1 mW for the 64x28.
 
+The tile's grid ends on M6, whose straps are its supply pins. The top drops M7 straps onto them at 5.4 um, carries M5 to M7 over the hub and the channels, and spreads the supply on M8 and M9 straps of 1.6 um at 10.8 um a pair, a quarter of the bump pitch. The memories get M5 and M6 straps of their own at 1.08 um, because their thin M4 pins otherwise reached too few vias. The chip feeds the macro from bumps over it at 43.2 um, and that assumption is stated in doc/integration.rst.
+
 Test
 ----
 
 Full scan with clock gating, in two modes: ``func`` (``scan_en`` at 0 by case analysis) and ``shift`` (both clocks at 10 ns, ``scan_en`` a timed input). Chains hold at most 500 flip-flops of one clock and stay within one level: seven a tile and fifteen in the top, one of them on ``pclk``, 99 in all. The top has 6,715 ``clk`` flip-flops and 136 on ``pclk`` after synthesis, so it needs at least 14 chains on ``clk``. The top's scan ports wire straight to the chain ends. LVT is the base flavour. SLVT stays at or below 32% of the cells, and hold buffers under 7% of a tile's cell area.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c8f69dd, the last change to rtl/ and models/, and both levels of the first routed pass were built from it. After the freeze, an RTL change needs a reason from a report, a review or a failing test. The outlines of that pass, which the limits can now take up, are listed in runs/outlines.rst: the tile's die is 71.604 x 55.080 um with a 69.444 x 52.920 um core, and the top's die is 334.476 x 278.910 um with a 322.164 x 268.650 um core.

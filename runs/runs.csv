@@ -16,3 +16,11 @@ wre_ci_5069a13_tile,2026-12-22,wre_tile,place,52.4,0,-6.9,,,2303,12749,landing c
 wre_ci_5069a13_engine,2026-12-22,wre_engine,place,51.0,0,-19.0,,,5912,37303,landing checks in a fresh clone of 5069a13; early checks and layout targets passed
 wre_ci_c8f69dd_tile,2026-12-22,wre_tile,place,52.4,0,-6.9,,,2303,12749,landing checks in a fresh clone of c8f69dd: 14 passed 0 failed in 27 minutes
 wre_ci_c8f69dd_engine,2026-12-22,wre_engine,place,53.6,0,-19.1,,,5978,37236,landing checks in a fresh clone of c8f69dd; mutants passed with 3 survivors; both levels equivalent
+wre_tile_r05_routed_a,2026-12-23,wre_tile,signoff,106.9,0,10.4,0,0,2573.5,15812,first routed tile; SIGNOFF PASS but hold buffers 9.2% of the cell area against 7%
+wre_tile_r05_routed_b,2026-12-23,wre_tile,signoff slack,79.0,0,13.3,0,,,,delay cells freed for hold repair; 2631 hold buffers; about 6.5% of the cell area
+wre_tile_r05_routed_c,2026-12-23,wre_tile,signoff,78.9,0,6.8,0,0,2393.4,14089,hold margin 8 ps; 1160 hold buffers (3.0%); SIGNOFF PASS; current tile
+wre_engine_r04_routed_a,2026-12-23,wre_engine,signoff,87.5,0,6.0,0,0,6687.5,48851,first routed top; 27 of 29 checks passed; power not computed because the workload ran pclk at 0.9 ns
+wre_engine_r04_routed_b,2026-12-23,wre_engine,final,57.7,0,6.6,0,,,,delay cells freed for hold repair at the top; 6460 hold buffers in 407.5 um2 (final report)
+wre_engine_r04_routed_c,2026-12-23,wre_engine,signoff power ir,54.5,0,4.7,0,,,,memories on M5 and M6 straps of their own; M8 and M9 at 10.8 um; drop 2.25% VDD 2.14% VSS from the bumps
+wre_engine_r04_routed_d,2026-12-23,wre_engine,signoff,42.3,0,6.1,0,0,6626.4,50044,M7 at 5.4 um; drop 1.39% VDD 1.56% VSS; 28 passed; electrical failed on the unbuffered presetn
+wre_engine_r04_routed_e,2026-12-23,wre_engine,signoff,48.8,0,5.3,0,0,6581.6,49480,port buffer kept on presetn; SIGNOFF PASS in both modes; 195.8 mW; current top
