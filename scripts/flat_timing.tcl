@@ -1,20 +1,6 @@
 # Flat timing of the engine
 
-proc cannot {text} {
-    puts "ERROR $text"
-    exit 2
-}
-
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { cannot "$name not given" }
-    return $::env($name)
-}
-
-proc input_file {name} {
-    set path [setting $name]
-    if {![file exists $path]} { cannot "missing $name $path" }
-    return $path
-}
+source [file join [file dirname [info script]] settings.tcl]
 
 set view [setting VIEW]
 set mode [setting MODE]
