@@ -133,10 +133,10 @@ Each check is seen to fail on a bad input. ``make BUILD=DIR checks-faults`` runs
 
 Without ``--tile`` and ``--top``, tests/ir_split_faults.py plants its faults into the stand-in reports in tests/cases/ir_split/, whose figures are planted and come from no run.
 
-Results on the first routed levels
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the signed-off levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the make targets above, run one by one on the routed tile (``final.def`` sha256 6bdad2f1) and top (``final.def`` sha256 2b2831c7) of 23 December 2026, with each level's sign-off report of the same layout.
+The figures below come from the make targets above, run on the routed tile (``final.def`` sha256 6bdad2f1, runs/wre_tile_r05_routed.rst, run C) and top (``final.def`` sha256 9c9493a3, runs/wre_engine_r04_routed.rst, run E), with each level's sign-off report of the same layout. The IR split read the reports of the landing checks' clean build of commit 564a840, whose routed DEFs have the same hashes.
 
 .. list-table::
    :header-rows: 1
@@ -146,10 +146,10 @@ The figures below come from the make targets above, run one by one on the routed
      - Figures
    * - tile layout
      - pass
-     - starting utilization 66.0%, SLVT 2.7% of 14,089 cells, hold buffers 3.00% of 2,393 um2 (1,160 cells, 71.8 um2, 858 of them on scan paths only), 180 pins on the south edge
+     - starting utilization 66.0%, SLVT 2.7% of 14,089 cells, hold buffers 3.00% of the cell area (1,160 cells, 71.8 um2, 858 of them on scan paths only), 180 pins on the south edge, 7 chains of at most 475 flops
    * - top layout
      - pass
-     - SLVT 4.1% of 48,851 cells, 418 pins on their edges, 12 channels of 11.88 to 11.92 um, keep-out 40 x 40 um at (188.93, 152.69) um with no instance and no M1 to M7 shape of 50,143 routed nets and 96,596 supply shapes inside, its centre 41.7 um east and 33.2 um north of the die centre
+     - SLVT 7.6% of 49,480 cells, 418 pins on their edges, 12 channels of 11.88 to 11.92 um, keep-out 40 x 40 um at (188.93, 152.69) um with no instance and no M1 to M7 shape of 50,769 routed nets and 114,154 supply shapes inside, its centre 41.7 um east and 33.2 um north of the die centre
    * - path groups
      - pass
      - worst setup 99.81 ps (``rf_bypass``, ``func``, slow), worst hold 7.51 ps (``rf_write``, fast, both modes)
@@ -157,8 +157,8 @@ The figures below come from the make targets above, run one by one on the routed
      - pass
      - below
    * - IR split
-     - cannot judge (exit 2)
-     - tile 0.376% on ``VDD`` and 0.355% on ``VSS``. The top's ir check ended in an error, because its workload runs ``pclk`` at 0.9 ns and its power is not known.
+     - pass
+     - tile 0.376% on ``VDD`` and 0.356% on ``VSS`` (share 1%), top 1.388% and 1.556% (share 2%), sums 1.764% and 1.912% (rail 3%)
 
 .. list-table:: Flat timing, worst slack in ps
    :header-rows: 1
@@ -166,34 +166,29 @@ The figures below come from the make targets above, run one by one on the routed
    * - Mode, corner, check
      - Flat
      - Top with the tile's views
-     - Top's own sign-off
      - Top's registers, flat and with the views
      - Inside the tiles, flat, and the tile's own sign-off
    * - ``func``, slow, setup
-     - 75.03
-     - 88.94
-     - 87.51
-     - 95.02 and 88.94
-     - 75.03 and 78.92
+     - 58.63
+     - 50.44
+     - 77.72 and 80.61
+     - 58.63 and 78.92
    * - ``func``, fast, hold
-     - 5.77
-     - 5.77
-     - 6.00
-     - 5.77 and 5.77
+     - 5.81
+     - 5.81
+     - 5.81 and 5.81
      - 7.29 and 6.77
    * - ``shift``, slow, setup
-     - 673.06
-     - 673.06
-     - 679.10
-     - 673.06 and 673.06
-     - 2838.74 and 3841.25
+     - 700.61
+     - 700.61
+     - 700.61 and 700.61
+     - 2451.86 and 3841.25
    * - ``shift``, fast, hold
-     - 5.77
-     - 5.77
-     - 6.00
-     - 5.77 and 5.77
+     - 5.81
+     - 5.81
+     - 5.81 and 5.81
      - 7.29 and 6.77
 
-The worst setup path at the slow corner lies inside a tile, 12.5 ps below the top's own sign-off figure, which cannot see it, and 3.9 ps below the tile's own figure, which covers the tile's ports as well as its registers. Hold inside the tiles at the fast corner is 0.5 ps better flat than alone. The worst hold path of the whole macro (5.77 ps) ends at a scan input of the top's source ingress and is the same in both views.
+The top's own sign-off reads setup +48.8 ps and hold +5.3 ps. Flat, the worst setup path at the slow corner runs from the top's ``scan_in[31]`` port, with its 50% input budget, through the top's buffers into a tile and its hold buffer to a scan input there, and meets with 58.6 ps. The tile's own run times that input against the tile's own port budget, so it cannot see the path whole. The worst path that ends at the top's own registers or outputs meets with 77.7 ps. Hold inside the tiles is 0.5 ps better flat than alone, and the worst hold of the whole macro (5.81 ps) ends at a scan input of the top's source ingress, the same in both views.
 
-Every planted fault was caught: 6 in the tile's layout and 8 in the top's, 4 in the path groups, 4 in flat timing and 10 in the IR split. Because the top's real report cannot be judged, the IR split faults were planted into the tile's real report and the stand-in top report. The top's own hold buffers take 7.59% of its cell area (6,036 cells, 507.5 um2), which no target limits.
+On the first routed top (``final.def`` sha256 2b2831c7, run A) flat timing read setup +75.0 ps and hold +5.77 ps, and every planted fault was caught: 6 in the tile's layout and 8 in the top's, 4 in the path groups, 4 in flat timing and 10 in the IR split.
