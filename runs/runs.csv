@@ -24,3 +24,5 @@ wre_engine_r04_routed_b,2026-12-23,wre_engine,final,57.7,0,6.6,0,,,,delay cells 
 wre_engine_r04_routed_c,2026-12-23,wre_engine,signoff power ir,54.5,0,4.7,0,,,,memories on M5 and M6 straps of their own; M8 and M9 at 10.8 um; drop 2.25% VDD 2.14% VSS from the bumps
 wre_engine_r04_routed_d,2026-12-23,wre_engine,signoff,42.3,0,6.1,0,0,6626.4,50044,M7 at 5.4 um; drop 1.39% VDD 1.56% VSS; 28 passed; electrical failed on the unbuffered presetn
 wre_engine_r04_routed_e,2026-12-23,wre_engine,signoff,48.8,0,5.3,0,0,6581.6,49480,port buffer kept on presetn; SIGNOFF PASS in both modes; 195.8 mW; current top
+wre_ci_564a840_tile,2026-12-23,wre_tile,signoff,78.9,0,6.8,0,0,2393.4,14089,landing checks in a fresh clone of 564a840: SIGNOFF PASS; routed DEF equal to run r05 C
+wre_ci_564a840_engine,2026-12-23,wre_engine,signoff,48.8,0,5.3,0,0,6581.6,49480,landing checks in a fresh clone of 564a840: SIGNOFF PASS; 11 passed 0 failed in 67 minutes; routed DEF equal to run r04 E
