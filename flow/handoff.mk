@@ -25,7 +25,7 @@ HANDOFF_TILE_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES
 handoff_origin = the routed top (final.def sha256 $$(sha256sum $(wre_engine_DIR)/final.def | cut -c1-8)) \
   and tile (final.def sha256 $$(sha256sum $(wre_tile_DIR)/final.def | cut -c1-8))
 
-.PHONY: handoff handoff-check handoff-faults handoff-commit handoff-lef-check handoff-gds-check \
+.PHONY: handoff handoff-check handoff-faults handoff-commit handoff-sums handoff-lef-check handoff-gds-check \
   handoff-netlist-check handoff-model-check handoff-sdc-check
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL) $(HANDOFF_LARGE))
 
@@ -93,6 +93,10 @@ $(HANDOFF_DIR)/wre_engine_%.lib: $(HANDOFF_DIR)/wre_engine.func.sdc $(HANDOFF_DI
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL))
 	mkdir -p views
 	cp $^ views/
+
+# Print the checksum of every view, for the release notes
+handoff-sums: handoff
+	cd $(HANDOFF_DIR) && sha256sum $(sort $(HANDOFF_SMALL) $(HANDOFF_LARGE))
 
 # Checks of the views, each with its log in the check folder. A single check
 # judges the views as they stand and builds nothing, so a missing view fails it.

@@ -32,7 +32,10 @@ def main():
         defined.append(cell.name)
     print(f"handoff gds: {len(defined)} cells defined empty: {' '.join(sorted(defined))}")
 
-    layout.write(args.out)
+    # Write without the library's dates, so that a rebuild gives the same checksum
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"handoff gds: wrote {args.out}")
     return 0
 
