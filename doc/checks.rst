@@ -32,6 +32,9 @@ You run every check from the project's root once both levels are routed and sign
    * - ``ir-split``
      - scripts/ir_split.py
      - both levels' sign-off reports and limits files
+   * - ``keepout-rating``
+     - scripts/power_density.py
+     - the routed top and tile with the instance power of their sign-off runs, and both limits files
 
 The layout check also serves the landing checks on the placed levels (``STAGE=placed``), where it judges the routing blockages over the keep-out in place of wires.
 
@@ -68,6 +71,9 @@ Layout targets
    * - ``keepout/signal_wires``, ``keepout/supply_wires``
      - top
      - no wire or via of a signal or supply net on M1 to M7 overlaps the keep-out
+   * - ``keepout/position``
+     - top
+     - the keep-out's centre is off the die centre and the keep-out lies inside the hub, the four middle slots of the tile grid
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -108,6 +114,11 @@ IR drop split
 
 Static IR drop is at most 3% of each rail, shared as 1% in the tile and 2% in the top, because the two drops add. The check reads ``ir_drop_pct`` and each rail's ``drop/VDD`` and ``drop/VSS`` item from both sign-off reports. It requires each report to be of the routed DEF that is judged (by the hash among the report's inputs), fails a level over its share or a rail whose sum is over 3%, and fails a limits file that sets a looser ``ir_drop_pct`` than the share. A missing report, check, figure or rail is a failure.
 
+Keep-out rating
+~~~~~~~~~~~~~~~
+
+The keep-out must stand where the array runs hottest (doc/plan.rst, Keep-out). The check spreads each instance's power from the sign-off power run of its level over the instance's outline, each tile with its own run's power, and rates every 40 um position on a 1 um grid by the power in the 120 um square around it. It passes when the keep-out's square holds at least 90% (``KEEPOUT_SHARE``) of the warmest square's power, once with sign-off's power and once with every memory at its specified figure alone. It cannot judge, and exits with 2, when the power it places differs from the run's total by more than 0.5%, when the run's power check did not pass, or when an instance has no power row or no LEF size. Each run also writes a map of both ratings (``DIR/checks/power_density.png`` and ``power_density_spec.png``).
+
 Planted faults
 ~~~~~~~~~~~~~~
 
@@ -121,13 +132,17 @@ Each check is seen to fail on a bad input. ``make BUILD=DIR checks-faults`` runs
    * - tests/layout_faults.py, tile
      - pin ``ld_valid`` moved to the north edge, one scan input cut, memory mirrored, hold buffers added to a fifth of the cells, two cells in five swapped to SLVT
    * - tests/layout_faults.py, top
-     - pin ``src_valid`` moved to the east edge, a cell in the keep-out, an M3 wire and an M2 strap across it, the easternmost tile moved 3 um east, two cells in five swapped to SLVT, one scan input cut
+     - pin ``src_valid`` moved to the east edge, a cell in the keep-out, an M3 wire and an M2 strap across it, the keep-out moved onto the die centre, the easternmost tile moved 3 um east, two cells in five swapped to SLVT, one scan input cut
    * - tests/layout_faults.py, either routed level
      - every signal wire stripped (exit 2)
    * - tests/path_groups_faults.py
      - ``rf_bypass`` removed from the constraints, ``rf_bypass`` pointed at registers it never reaches, capacitance multiplied by 100, parasitics missing (exit 2)
    * - tests/flat_timing_faults.py
      - tile parasitics missing, a tile cell that no library has, a tenth of the tile's nets left out of its parasitics (all exit 2), tile capacitance multiplied by 100
+   * - tests/keepout_rating_faults.py
+     - the keep-out and its blockage moved back to the north-east hub slot of the earlier plan, rated both ways
+   * - tests/power_density_faults.py
+     - on a small stand-in layout with a known hot cell: a tile without power, a failed power check, a total that the map does not reach, no keep-out, an unparsed power row, the tile counted at another power, a master without size, a power row without an instance (all exit 2)
    * - tests/ir_split_faults.py
      - tile drop of 1.2%, top drop of 2.3%, tile limit loosened to 1.5%, no ``ir_drop_pct``, no ``VSS`` item, no ir check, an item that cannot be read, no top report, the tile's report given for the top, a report of another layout (all but the first three exit 2)
 
@@ -136,7 +151,7 @@ Without ``--tile`` and ``--top``, tests/ir_split_faults.py plants its faults int
 Results on the signed-off levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the make targets above, run on the routed tile (``final.def`` sha256 6bdad2f1, runs/wre_tile_r05_routed.rst, run C) and top (``final.def`` sha256 9c9493a3, runs/wre_engine_r04_routed.rst, run E), with each level's sign-off report of the same layout. The IR split read the reports of the landing checks' clean build of commit 564a840, whose routed DEFs have the same hashes.
+The figures below come from ``make checks`` at commit 12d2e70, run on the routed tile (``final.def`` sha256 6bdad2f1, runs/wre_tile_r05_routed.rst, run C) and top (``final.def`` sha256 2e30099b, runs/wre_engine_r06_signoff.rst), with each level's whole sign-off report of the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +164,7 @@ The figures below come from the make targets above, run on the routed tile (``fi
      - starting utilization 66.0%, SLVT 2.7% of 14,089 cells, hold buffers 3.00% of the cell area (1,160 cells, 71.8 um2, 858 of them on scan paths only), 180 pins on the south edge, 7 chains of at most 475 flops
    * - top layout
      - pass
-     - SLVT 7.6% of 49,480 cells, 418 pins on their edges, 12 channels of 11.88 to 11.92 um, keep-out 40 x 40 um at (188.93, 152.69) um with no instance and no M1 to M7 shape of 50,769 routed nets and 114,154 supply shapes inside, its centre 41.7 um east and 33.2 um north of the die centre
+     - SLVT 8.1% of 50,043 cells, 418 pins on their edges, 12 channels of 11.88 to 11.93 um, keep-out 40 x 40 um at (110.40, 78.44) um with no instance and no M1 to M7 shape of 51,332 routed nets and 114,526 supply shapes inside, its centre 36.8 um west and 41.0 um south of the die centre, 99 chains of at most 472 flops
    * - path groups
      - pass
      - worst setup 99.81 ps (``rf_bypass``, ``func``, slow), worst hold 7.51 ps (``rf_write``, fast, both modes)
@@ -158,7 +173,10 @@ The figures below come from the make targets above, run on the routed tile (``fi
      - below
    * - IR split
      - pass
-     - tile 0.376% on ``VDD`` and 0.356% on ``VSS`` (share 1%), top 1.388% and 1.556% (share 2%), sums 1.764% and 1.912% (rail 3%)
+     - tile 0.376% on ``VDD`` and 0.356% on ``VSS`` (share 1%), top 1.388% and 1.548% (share 2%), sums 1.764% and 1.904% (rail 3%)
+   * - keep-out rating
+     - pass
+     - 93.7% of the warmest position with sign-off's power, 96.5% with the memories at their specified power (bar 90%); the warmest 120 um square is centred 3 um from the keep-out's centre in both
 
 .. list-table:: Flat timing, worst slack in ps
    :header-rows: 1
@@ -169,26 +187,26 @@ The figures below come from the make targets above, run on the routed tile (``fi
      - Top's registers, flat and with the views
      - Inside the tiles, flat, and the tile's own sign-off
    * - ``func``, slow, setup
-     - 58.63
-     - 50.44
-     - 77.72 and 80.61
-     - 58.63 and 78.92
+     - 75.03
+     - 63.50
+     - 77.47 and 88.85
+     - 75.03 and 78.92
    * - ``func``, fast, hold
-     - 5.81
-     - 5.81
-     - 5.81 and 5.81
+     - 6.33
+     - 7.32
+     - 6.33 and 7.32
      - 7.29 and 6.77
    * - ``shift``, slow, setup
-     - 700.61
-     - 700.61
-     - 700.61 and 700.61
-     - 2451.86 and 3841.25
+     - 722.36
+     - 722.36
+     - 722.36 and 722.36
+     - 2404.63 and 3841.25
    * - ``shift``, fast, hold
-     - 5.81
-     - 5.81
-     - 5.81 and 5.81
+     - 6.33
+     - 7.32
+     - 6.33 and 7.32
      - 7.29 and 6.77
 
-The top's own sign-off reads setup +48.8 ps and hold +5.3 ps. Flat, the worst setup path at the slow corner runs from the top's ``scan_in[31]`` port, with its 50% input budget, through the top's buffers into a tile and its hold buffer to a scan input there, and meets with 58.6 ps. The tile's own run times that input against the tile's own port budget, so it cannot see the path whole. The worst path that ends at the top's own registers or outputs meets with 77.7 ps. Hold inside the tiles is 0.5 ps better flat than alone, and the worst hold of the whole macro (5.81 ps) ends at a scan input of the top's source ingress, the same in both views.
+The top's own sign-off reads setup +65.2 ps and hold +7.3 ps. Flat, the worst setup path at the slow corner ends inside a tile (+75.0 ps), and the worst path that ends at the top's own registers or outputs meets with +77.5 ps. With the tile's views, the worst setup path runs from the top's ``scan_in[16]`` port into a tile's scan input at +63.5 ps. Flat, that path is timed through the tile to its first flop and is not among the worst. Hold is the other way: the worst hold of the whole macro is +6.33 ps flat at the top's ``scan_in[5]`` into a scan input of the result egress, against +7.32 ps for the top's worst endpoint with the views. The port budgets count from the mean clock arrival, which in the flat view takes in the tiles' registers, so the input's budget moves by about 1 ps. Hold inside the tiles is 0.5 ps better flat than alone.
 
-On the first routed top (``final.def`` sha256 2b2831c7, run A) flat timing read setup +75.0 ps and hold +5.77 ps, and every planted fault was caught: 6 in the tile's layout and 8 in the top's, 4 in the path groups, 4 in flat timing and 10 in the IR split.
+``make checks-faults`` at the same commit caught every planted fault: 6 in the tile's layout and 9 in the top's (each level's stripped wires ending with exit 2 as well), 4 in the path groups, 4 in flat timing, 10 in the IR split, 8 in the power-density map and the north-east keep-out in both keep-out ratings (35.0% and 44.8%).

@@ -50,7 +50,7 @@ Clocks and resets
      - Notes
    * - ``clk``
      - 1.11 GHz (900.9 ps) in function, 100 MHz in scan shift
-     - insertion delay from the pin to the flip-flops 337 to 374 ps (mean 355 ps) at SS, 205 to 227 ps (mean 214 ps) at FF, on the routed top
+     - insertion delay from the pin to the flip-flops 337 to 374 ps (mean 355 ps) at SS, 205 to 227 ps (mean 214 ps) at FF, on the routed top; sign-off's mean arrival is 359 ps at SS, 268 ps at TT and 217 ps at FF
    * - ``pclk``
      - 100 MHz in function and in scan shift
      - asynchronous to ``clk``; about 100 ps of insertion delay at SS and 58 ps at FF
@@ -211,7 +211,7 @@ Results
 
    * - Level
      - Feed
-     - Power (mW)
+     - Power at TT (mW)
      - Worst ``VDD`` drop
      - Worst ``VSS`` drop
      - Share
@@ -219,16 +219,16 @@ Results
      - its M6 pins
      - 13.2
      - 0.376% (2.63 mV)
-     - 0.355% (2.49 mV)
+     - 0.356% (2.49 mV)
      - 1%
-   * - top
+   * - top, twelve tiles included
      - 48 bumps
-     - 195.8
-     - 1.39% (9.72 mV)
-     - 1.56% (10.9 mV)
+     - 195.9
+     - 1.388% (9.72 mV)
+     - 1.548% (10.80 mV)
      - 2%
 
-Both come from the whole sign-off runs of the routed levels, with power taken at the typical corner from the engine's first start to its last result in the workload run (runs/wre_tile_r05_routed.rst and runs/wre_engine_r04_routed.rst). The top's worst ``VDD`` point is a tile's supply pins (``g_tile[6]``) and its worst ``VSS`` point the 64x28 coupling memory. Where both levels add, at a tile's cells, the drop stays under 1.8% of the rail, inside the 3% that the chip allows.
+Both come from the whole sign-off runs of the routed levels, with power taken at the typical corner from the engine's first start to its last result in the workload run (runs/wre_tile_r05_routed.rst and runs/wre_engine_r06_signoff.rst), and ``make ir-split`` adds them (doc/checks.rst). One engine draws 195.9 mW at TT while it computes, 186.1 mW of it in the twelve tiles and the memories. The top's worst ``VDD`` point is the supply pins of ``g_tile[6]`` and its worst ``VSS`` point the 64x28 coupling memory. Where both levels add, at a tile's cells, the macro drops at most 1.764% on ``VDD`` and 1.904% on ``VSS``. Of the 3% a rail, the chip therefore has 1.236% (8.65 mV) on ``VDD`` and 1.096% (7.67 mV) on ``VSS`` left for its own grid and package up to the bumps.
 
 Hand-off views
 --------------
@@ -288,17 +288,17 @@ The project's constraints count each port budget from the clock arrival at one r
      - FF late
      - FF early
    * - ``clk``
-     - 355.771
-     - 311.012
-     - 214.909
-     - 188.200
+     - 378.312
+     - 331.819
+     - 227.312
+     - 199.550
    * - ``pclk``
-     - 100.729
-     - 86.400
-     - 57.784
-     - 50.026
+     - 105.781
+     - 90.886
+     - 59.759
+     - 51.772
 
-The source stream's input budget of 405.405 ps is therefore ``-max 761.176`` and ``-min 188.200``. The arrivals are stated as comments and are not given as ``set_clock_latency -source``, because a source latency moves the macro's registers by the same amount and cannot express an offset between the ports and the registers. The constraints end with ``set_propagated_clock``, because the numbers hold only with the macro's own trees.
+The source stream's input budget of 405.405 ps is therefore ``-max 783.717`` and ``-min 199.550``. The arrivals are stated as comments and are not given as ``set_clock_latency -source``, because a source latency moves the macro's registers by the same amount and cannot express an offset between the ports and the registers. The constraints end with ``set_propagated_clock``, because the numbers hold only with the macro's own trees.
 
 The models hold the derates of the flat timing in their setup and hold figures, and leave their clock-to-output arcs without it, so that the 5% derate of your constraints scales them as it scales any cell's delay. Their clock pins carry the tree's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, which a timer with ideal clocks subtracts. The resets (``rst_n``, ``presetn``) appear as setup arcs against the clock of each domain that they release.
 
@@ -307,7 +307,7 @@ Scan shift
 
 The models are of the ``func`` mode only. They still hold the arcs of ``scan_in`` and ``scan_out``, which do not depend on the period and are the same in ``shift``. The one port that they leave out is ``scan_en``, which ``func`` holds at 0. Its figures in ``shift``, from models of that mode written from the same layouts and at zero slew, are:
 
-.. list-table:: ``scan_en`` in shift (ps)
+.. list-table:: ``scan_en`` in shift (ps), the larger of rise and fall at the tables' first slew
    :header-rows: 1
 
    * - Against
@@ -316,17 +316,17 @@ The models are of the ``func`` mode only. They still hold the arcs of ``scan_in`
      - Setup at FF
      - Hold at FF
    * - ``clk``
-     - 1,903.7
-     - 199.3
-     - 1,058.0
-     - 128.0
+     - 1,931.6
+     - 220.2
+     - 1,058.6
+     - 138.8
    * - ``pclk``
-     - 566.6
-     - -180.7
-     - 304.7
-     - -94.0
+     - 494.8
+     - -273.0
+     - 275.6
+     - -148.5
 
-Every other arc of those models equals that of the ``func`` models, apart from the minimum period. Against the flat timing under ``wre_engine.shift.sdc`` the worst ``scan_en`` setup and hold figures agree within 0.4 ps. These figures come from one run on the layouts named above, and ``make handoff-check`` does not repeat it.
+These figures come from shift-mode models that flow/handoff_model.tcl wrote, one corner a session, from the views of release 1.0 with ``wre_engine.shift.sdc`` in place of the ``func`` constraints. That run is not part of ``make handoff`` or ``make handoff-check``, so the figures are not checked against the flat timing. On an earlier layout the same comparison agreed within 0.4 ps.
 
 Checks
 ~~~~~~
@@ -369,30 +369,30 @@ The reset ports are left out of the model comparison. Their bound is a ``set_max
      - Largest gap at FF
    * - setup
      - 214
-     - 58.74 and 58.74
-     - +0.17 (``scan_in[15]``)
-     - 25.22 and 25.24
-     - +0.07 (``scan_in[41]``)
+     - 56.21 and 56.22
+     - +0.16 (``scan_in[18]``)
+     - 23.65 and 23.64
+     - +0.18 (``src_data[3]``)
    * - hold
      - 214
-     - 252.82 and 252.75
-     - -4.04 (``res_ready``)
-     - 163.28 and 163.31
-     - -0.06 (``scan_in[41]``)
+     - 286.63 and 286.62
+     - -3.09 (``src_valid``)
+     - 177.77 and 177.93
+     - -1.80 (``src_valid``)
    * - clock-to-output, late
      - 199
-     - 711.47 and 711.42
-     - -0.58 (``scan_out[88]``)
-     - 418.21 and 418.54
-     - -0.33 (``res_data[38]``)
+     - 744.15 and 744.64
+     - -0.62 (``res_data[10]``)
+     - 416.81 and 416.95
+     - -0.43 (``res_data[9]``)
    * - clock-to-output, early
      - 199
-     - 162.07 and 161.92
-     - +0.79 (``res_data[10]``)
-     - 90.79 and 90.78
-     - +0.36 (``res_data[10]``)
+     - 203.73 and 203.72
+     - +0.75 (``res_data[58]``)
+     - 114.03 and 114.02
+     - +0.37 (``res_data[28]``)
 
-A gap is the flat figure minus the model's. The hand-off constraints gave the same slack as the project's within 0.001 ps in both modes.
+A gap is the flat figure minus the model's. The hand-off constraints gave the same slack as the project's within 0.001 ps in both modes. These figures come from ``make handoff-check`` at commit 3c1af2b on the views of the routed top ``final.def`` sha256 2e30099b, and ``make handoff-faults`` caught all 12 planted faults in the same run.
 
 .. list-table:: Planted faults (``make handoff-faults``), each seen to fail
    :header-rows: 1

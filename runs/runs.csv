@@ -40,3 +40,6 @@ eco_fault_engine_hold,2026-12-23,wre_engine,signoff timing routing placement,48.
 eco_fault_engine_slew,2026-12-23,wre_engine,eco,47.8,0,6.2,,0,,,planted 29 slew and 1 capacitance violation with a BUFx16f set to HB1xp67; repaired with 3 resized cells and 6 buffers (stage's extraction)
 wre_tile_r05_signoff_6c2261a,2026-12-23,wre_tile,signoff,78.9,0,6.8,0,0,2393.4,14089,whole sign-off with --record at commit 6c2261a: SIGNOFF PASS 28 checks; goals die 3943.9 um2
 wre_engine_r06_signoff_19ca73e,2026-12-23,wre_engine,signoff,65.2,0,7.3,0,0,6644.2,,re-closed top: keep-out in the south-west hub slot and commit sent with the decision; whole sign-off with --record: SIGNOFF PASS 31 checks; 195.9 mW
+wre_tile_release_12d2e70,2026-12-23,wre_tile,signoff,78.9,0,6.8,0,0,2393.4,14089,signoff run --release at commit 12d2e70 on the r05 C layout: SIGNOFF PASS 29 checks; DRC on 36 of 48 windows
+wre_engine_release_12d2e70,2026-12-23,wre_engine,signoff,65.2,0,7.3,0,0,6644.2,50043,signoff run --release at commit 12d2e70 on the r06 layout: SIGNOFF PASS 32 checks incl. levels goals rebuilt faults; DRC on 191 of 952 windows
+checks_12d2e70,2026-12-23,both,checks,75.0,0,6.3,,,,,make checks and make checks-faults at 12d2e70 on the r06 layouts: all pass; flat setup +75.03 hold +6.33 ps; IR sums 1.764%/1.904%; keep-out 93.7%/96.5%
