@@ -6,16 +6,10 @@ set corner [setting CORNER]
 puts "Decision stages of wre_engine at $corner"
 
 # Read the routed top with the tile's Liberty view
-foreach lib [setting LIBS] {
-    if {![file exists $lib]} { cannot "missing Liberty file $lib" }
-    read_liberty $lib
-}
+read_libraries
 read_verilog [input_file NETLIST]
-if {[catch {link_design -no_black_boxes wre_engine} message] || ![sta::network_is_linked]} {
-    cannot "the top does not link, see the errors above"
-}
-set spef [input_file SPEF]
-if {[catch {read_spef $spef} message]} { cannot "$spef does not read: $message" }
+link_top wre_engine "the top does not link, see the errors above"
+read_parasitics SPEF
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 if {[catch {read_sdc [input_file SDC]} message]} { cannot "SDC does not read: $message" }

@@ -13,23 +13,14 @@ puts "Timing $mode at $corner, $view view"
 
 # Read the corner's libraries. The tile's own Liberty views stand in for its
 # netlist only in the abstract view.
-set read {}
-foreach lib [setting LIBS] {
-    if {![file exists $lib]} { cannot "missing Liberty file $lib" }
-    if {$view eq "flat" && [string match wre_tile_* [file tail $lib]]} continue
-    if {[dict exists $read $lib]} continue
-    dict set read $lib 1
-    read_liberty $lib
-}
+read_libraries [expr {$view eq "flat"}]
 
 # Read and link the netlists
 if {$view eq "flat"} {
     read_verilog [input_file TILE_NETLIST]
 }
 read_verilog [input_file TOP_NETLIST]
-if {[catch {link_design -no_black_boxes wre_engine} message] || ![sta::network_is_linked]} {
-    cannot "the top does not link, see the errors above"
-}
+link_top wre_engine "the top does not link, see the errors above"
 
 # Check every leaf instance has a Liberty cell
 set unlinked {}
@@ -52,8 +43,7 @@ foreach tile $tiles {
 }
 
 # Read parasitics: the top's own nets, then each tile's inside its instance
-set top_spef [input_file TOP_SPEF]
-if {[catch {read_spef $top_spef} message]} { cannot "$top_spef does not read: $message" }
+read_parasitics TOP_SPEF
 if {$view eq "flat"} {
     set tile_spef [input_file TILE_SPEF]
     foreach tile $tiles {
@@ -63,31 +53,10 @@ if {$view eq "flat"} {
     }
 }
 
-# Count drivers of loaded nets that the extraction left out
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set loaded {}
-foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} { set pin [get_ports -quiet $name] }
-    if {![llength $pin]} { cannot "cannot find unannotated driver $name" }
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} continue
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-        lappend loaded $name
-    }
-}
-puts "Parasitics: [llength $loaded] loaded drivers without them"
-if {[llength $loaded]} { cannot "[llength $loaded] loaded nets have no parasitics [lrange $loaded 0 4]" }
+check_annotation
 
 # Read the mode's constraints on the built tree
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-set sdc [input_file SDC]
-if {[catch {read_sdc $sdc} message]} { cannot "$sdc does not read: $message" }
-set_propagated_clock [all_clocks]
+read_mode_constraints $mode
 
 # Widen the derate on the tiles' waveform memories as the tile's own
 # constraints do, because the top's name only the top's memories

@@ -10,17 +10,9 @@ puts "Port timing of the $view view into $out"
 # Read the flat macro with both levels' parasitics, or its model inside a
 # wrapper with the same ports
 if {$view eq "flat"} {
-    set seen {}
-    foreach lib [setting LIBS] {
-        if {![file exists $lib]} { cannot "missing Liberty file $lib" }
-        if {[string match wre_tile_* [file tail $lib]] || [dict exists $seen $lib]} continue
-        dict set seen $lib 1
-        read_liberty $lib
-    }
+    read_libraries 1
     read_verilog [input_file NETLIST]
-    if {[catch {link_design -no_black_boxes wre_engine}] || ![sta::network_is_linked]} {
-        cannot "the netlist does not link"
-    }
+    link_top wre_engine "the netlist does not link"
     set tiles [get_cells -filter "ref_name == wre_tile" *]
     if {[llength $tiles] != 12} { cannot "found [llength $tiles] tile instances, expected 12" }
     if {[catch {read_spef [input_file TOP_SPEF]} message]} { cannot "top parasitics: $message" }
@@ -32,9 +24,7 @@ if {$view eq "flat"} {
 } else {
     if {[catch {read_liberty [input_file MODEL]} message]} { cannot "the model does not read: $message" }
     read_verilog [input_file WRAPPER]
-    if {[catch {link_design -no_black_boxes wrapper}] || ![sta::network_is_linked]} {
-        cannot "the wrapper does not link to the model"
-    }
+    link_top wrapper "the wrapper does not link to the model"
 }
 
 # Read the plain constraints without port drivers, as the model was written.

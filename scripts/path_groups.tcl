@@ -8,42 +8,14 @@ set groups {rf_read rf_write rf_bypass}
 puts "Path groups of wre_tile in $mode at $corner"
 
 # Read the routed tile
-foreach lib [setting LIBS] {
-    if {![file exists $lib]} { cannot "missing Liberty file $lib" }
-    read_liberty $lib
-}
+read_libraries
 read_verilog [input_file NETLIST]
-if {[catch {link_design -no_black_boxes wre_tile} message] || ![sta::network_is_linked]} {
-    cannot "the tile does not link, see the errors above"
-}
-set spef [input_file SPEF]
-if {[catch {read_spef $spef} message]} { cannot "$spef does not read: $message" }
-
-# Count drivers of loaded nets that the extraction left out
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set loaded {}
-foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} { set pin [get_ports -quiet $name] }
-    if {![llength $pin]} { cannot "cannot find unannotated driver $name" }
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} continue
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
-        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-        lappend loaded $name
-    }
-}
-puts "Parasitics: [llength $loaded] loaded drivers without them"
-if {[llength $loaded]} { cannot "[llength $loaded] loaded nets have no parasitics [lrange $loaded 0 4]" }
+link_top wre_tile "the tile does not link, see the errors above"
+read_parasitics SPEF
+check_annotation
 
 # Read the mode's constraints on the built tree
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-set sdc [input_file SDC]
-if {[catch {read_sdc $sdc} message]} { cannot "$sdc does not read: $message" }
-set_propagated_clock [all_clocks]
+read_mode_constraints $mode
 
 # Read a group's endpoints and slacks from the timer's end report
 proc group_ends {group delay} {

@@ -50,3 +50,57 @@ proc report_hold_endpoints {path count} {
     }
     close $handle
 }
+
+# Read the Liberty files of LIBS once each. With skip_tile the tile's own
+# views are left out, because its netlist stands in for them.
+proc read_libraries {{skip_tile 0}} {
+    set seen {}
+    foreach lib [setting LIBS] {
+        if {![file exists $lib]} { cannot "missing Liberty file $lib" }
+        if {$skip_tile && [string match wre_tile_* [file tail $lib]]} continue
+        if {[dict exists $seen $lib]} continue
+        dict set seen $lib 1
+        read_liberty $lib
+    }
+}
+
+# Link the netlists read so far under their top
+proc link_top {top failure} {
+    if {[catch {link_design -no_black_boxes $top}] || ![sta::network_is_linked]} { cannot $failure }
+}
+
+# Read the parasitics file that a setting names
+proc read_parasitics {name} {
+    set spef [input_file $name]
+    if {[catch {read_spef $spef} message]} { cannot "$spef does not read: $message" }
+}
+
+# Count drivers of loaded nets that the extraction left out
+proc check_annotation {} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set loaded {}
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { set pin [get_ports -quiet $name] }
+        if {![llength $pin]} { cannot "cannot find unannotated driver $name" }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+            || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+            lappend loaded $name
+        }
+    }
+    puts "Parasitics: [llength $loaded] loaded drivers without them"
+    if {[llength $loaded]} { cannot "[llength $loaded] loaded nets have no parasitics [lrange $loaded 0 4]" }
+}
+
+# Read the mode's constraints on the built tree
+proc read_mode_constraints {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    set ::clock_tree_built 1
+    set sdc [input_file SDC]
+    if {[catch {read_sdc $sdc} message]} { cannot "$sdc does not read: $message" }
+    set_propagated_clock [all_clocks]
+}
