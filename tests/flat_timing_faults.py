@@ -3,12 +3,11 @@
 
 import os
 import re
-import subprocess
 import sys
-import tempfile
 from concurrent.futures import ThreadPoolExecutor
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from faults import ROOT, Tally, edit, run_sta, scratch_folder
+
 SCRIPT = os.path.join(ROOT, "scripts", "flat_timing.tcl")
 
 
@@ -17,8 +16,7 @@ def missing_tile_parasitics(files, folder):
 
 
 def unknown_cell(files, folder):
-    files["TILE_NETLIST"] = edit(files["TILE_NETLIST"], r"^(\s*)BUFx2_ASAP7_75t_L ", r"\1BUFx2_ASAP7_75t_Q ",
-                                 folder, count=1)
+    files["TILE_NETLIST"] = edit(files["TILE_NETLIST"], r"^(\s*)BUFx2_ASAP7_75t_L ", r"\1BUFx2_ASAP7_75t_Q ", folder)
 
 
 def tenth_of_nets_unextracted(files, folder):
@@ -40,18 +38,7 @@ def tenth_of_nets_unextracted(files, folder):
 
 
 def capacitance_hundredfold(files, folder):
-    files["TILE_SPEF"] = edit(files["TILE_SPEF"], r"^\*C_UNIT 1 (FF|PF)$", r"*C_UNIT 100 \1", folder, count=1)
-
-
-def edit(path, pattern, replacement, folder, count):
-    with open(path) as handle:
-        text = handle.read()
-    changed, found = re.subn(pattern, replacement, text, count=count, flags=re.M)
-    assert found, f"{pattern} not found in {path}"
-    copy = os.path.join(folder, f"{len(os.listdir(folder))}_{os.path.basename(path)}")
-    with open(copy, "w") as handle:
-        handle.write(changed)
-    return copy
+    files["TILE_SPEF"] = edit(files["TILE_SPEF"], r"^\*C_UNIT 1 (FF|PF)$", r"*C_UNIT 100 \1", folder)
 
 
 # Each fault, with the exit code and the line that must show it
@@ -68,19 +55,15 @@ FAULTS = [
 
 def run_check(files, label):
     print(f"Running: {label}", flush=True)
-    env = dict(os.environ, **files)
-    result = subprocess.run(["sta", "-threads", os.environ.get("CHECK_THREADS", "2"), "-no_init", "-exit", SCRIPT],
-                            env=env, capture_output=True, text=True, timeout=3600)
-    return result.returncode, result.stdout + result.stderr
+    return run_sta(SCRIPT, files, 3600)
 
 
 def main():
     clean = {name: os.environ[name] for name in ("LIBS", "TOP_NETLIST", "TOP_SPEF", "TILE_NETLIST", "TILE_SPEF")}
     clean.update(VIEW="flat", MODE="func", CORNER="slow", SDC=os.path.join(ROOT, "constraints", "wre_engine.func.sdc"))
-    failed = 0
-    passed = 0
+    tally = Tally(shown=lambda output: "\n".join(output.splitlines()[-40:]))
 
-    with tempfile.TemporaryDirectory(dir=os.environ.get("TMPDIR", "/tmp")) as folder:
+    with scratch_folder() as folder:
         clean["OUT"] = os.path.join(folder, "clean")
         runs = [("the clean layouts", clean, 0, r"^PASS  func slow flat")]
         for name, plant, want_code, want_line in FAULTS:
@@ -92,17 +75,9 @@ def main():
             outcomes = list(pool.map(lambda run: run_check(run[1], run[0]), runs))
 
         for (name, files, want_code, want_line), (code, output) in zip(runs, outcomes):
-            line = re.search(want_line + ".*", output, re.M)
-            if code == want_code and line:
-                passed += 1
-                print(f"{name}: {line.group(0)}")
-            else:
-                failed += 1
-                print("\n".join(output.splitlines()[-40:]))
-                print(f"{name}: not as expected (exit {code}, expected {want_code})")
+            tally.judge(code, output, want_code, want_line, name)
 
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return tally.close()
 
 
 if __name__ == "__main__":

@@ -9,9 +9,9 @@ import re
 import shutil
 import subprocess
 import sys
-import tempfile
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from faults import ROOT, Tally, scratch_folder
+
 CASES = os.path.join(ROOT, "tests", "cases", "ir_split")
 SCRIPT = os.path.join(ROOT, "scripts", "ir_split.py")
 
@@ -133,10 +133,9 @@ def main():
             clean["limits"][level] = handle.read()
     layouts = {"wre_tile": args.tile_def, "wre_engine": args.top_def}
     faults = FAULTS + (LAYOUT_FAULTS if args.tile_def else [])
-    failed = 0
-    passed = 0
+    tally = Tally()
 
-    with tempfile.TemporaryDirectory(dir=os.environ.get("TMPDIR", "/tmp")) as folder:
+    with scratch_folder() as folder:
         print(f"Checking the reports {args.tile} and {args.top}", flush=True)
         code, output = run_check(clean, folder, layouts)
         print(output.rstrip())
@@ -150,17 +149,9 @@ def main():
             plant(run)
             shutil.rmtree(os.path.join(folder, "limits"), ignore_errors=True)
             code, output = run_check(run, folder, layouts)
-            line = re.search(want_line + ".*", output, re.M)
-            if code == want_code and line:
-                passed += 1
-                print(f"  caught: {line.group(0)}")
-            else:
-                failed += 1
-                print(output)
-                print(f"  not caught (exit {code}, expected {want_code})")
+            tally.judge(code, output, want_code, want_line)
 
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return tally.close()
 
 
 if __name__ == "__main__":

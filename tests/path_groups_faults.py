@@ -3,11 +3,10 @@
 
 import os
 import re
-import subprocess
 import sys
-import tempfile
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from faults import ROOT, Tally, edit, run_sta, scratch_folder
+
 SCRIPT = os.path.join(ROOT, "scripts", "path_groups.tcl")
 
 
@@ -28,17 +27,6 @@ def missing_parasitics(files, folder):
     files["SPEF"] = files["SPEF"] + ".missing"
 
 
-def edit(path, pattern, replacement, folder):
-    with open(path) as handle:
-        text = handle.read()
-    changed, count = re.subn(pattern, replacement, text, count=1, flags=re.M)
-    assert count == 1, f"{pattern} not found in {path}"
-    copy = os.path.join(folder, os.path.basename(path))
-    with open(copy, "w") as handle:
-        handle.write(changed)
-    return copy
-
-
 # Each fault, with the exit code and the line that must show it
 FAULTS = [
     ("rf_bypass group removed from the constraints", drop_bypass_group, 1, r"^FAIL  rf_bypass .* not defined"),
@@ -48,43 +36,27 @@ FAULTS = [
 ]
 
 
-def run_check(files):
-    env = dict(os.environ, **files)
-    result = subprocess.run(["sta", "-threads", os.environ.get("CHECK_THREADS", "2"), "-no_init", "-exit", SCRIPT],
-                            env=env, capture_output=True, text=True, timeout=1800)
-    return result.returncode, result.stdout + result.stderr
-
-
 def main():
     clean = {name: os.environ[name] for name in ("NETLIST", "SPEF", "SDC", "LIBS")}
     clean.update(MODE=os.environ.get("MODE", "func"), CORNER=os.environ.get("CORNER", "slow"))
-    failed = 0
-    passed = 0
+    tally = Tally(shown=lambda output: output[-3000:])
 
     print(f"Checking the clean tile ({clean['MODE']} at {clean['CORNER']})")
-    code, output = run_check(clean)
+    code, output = run_sta(SCRIPT, clean, 1800)
     print("\n".join(line for line in output.splitlines() if re.match(r"(PASS|FAIL|ERROR)", line)))
     if code != 0:
         print(f"FAIL  the clean tile does not pass (exit {code}), so no fault can be shown")
         return 1
 
-    with tempfile.TemporaryDirectory(dir=os.environ.get("TMPDIR", "/tmp")) as folder:
+    with scratch_folder() as folder:
         for name, plant, want_code, want_line in FAULTS:
             print(f"Planting: {name}", flush=True)
             files = dict(clean)
             plant(files, folder)
-            code, output = run_check(files)
-            line = re.search(want_line + ".*", output, re.M)
-            if code == want_code and line:
-                passed += 1
-                print(f"  caught: {line.group(0)}")
-            else:
-                failed += 1
-                print(output[-3000:])
-                print(f"  not caught (exit {code}, expected {want_code})")
+            code, output = run_sta(SCRIPT, files, 1800)
+            tally.judge(code, output, want_code, want_line)
 
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return tally.close()
 
 
 if __name__ == "__main__":
