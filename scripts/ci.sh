@@ -45,16 +45,6 @@ step() {
   return 1
 }
 
-# Require a sign-off verdict of PASS or OPEN from a run's last line
-signoff_step() {
-  signoff run -j "$threads" "$@" > "$SIGNOFF_LOG" 2>&1
-  local code=$?
-  cat "$SIGNOFF_LOG"
-  local verdict
-  verdict=$(tail -n 1 "$SIGNOFF_LOG")
-  [ $code -eq 0 ] && [[ $verdict =~ ^SIGNOFF\ (PASS|OPEN) ]]
-}
-
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # Reference model
@@ -68,13 +58,9 @@ step wre_engine-flow make THREADS="$threads" wre_engine-final
 # committed views and plants faults into
 step handoff make THREADS="$threads" handoff-check
 
-# Whole sign-off of each level, the tile first, since the top's levels check
+# Whole sign-off of both levels, the tile first, since the top's levels check
 # reads the tile's run. The figures are compared with runs/signoff.csv.
-for level in wre_tile wre_engine; do
-  SIGNOFF_LOG=build/ci/$level.signoff
-  export SIGNOFF_LOG
-  step "$level-signoff" signoff_step "signoff/$level.toml"
-done
+step signoff make THREADS="$threads" SIGNOFF_JOBS="$threads" signoff
 
 # Targets that sign-off does not measure, and each check against its faults
 step checks make CHECK_THREADS=4 checks
