@@ -244,6 +244,6 @@ Own checks
 Not checked
 -----------
 
-* Sign-off's DRC of the top ran on a sample of 191 of the die's 952 windows. Other draws (``--seed``) were not run.
+* Sign-off's DRC of the top ran on a sample of 191 of the die's 952 windows. One other draw (``signoff run -j 4 --seed 2 --only drc``, at commit 0bbe43d on the same layouts) ran on another 191-window sample and found 0 violations, as the same draw did on 36 of the tile's 48 windows. How far the two draws overlap was not worked out, and the rest of the windows were not run.
 * The decision stages were timed with the flow's parasitics and the tile's views, not flat.
 * The keep-out rating is power density, not temperature (doc/plan.rst, Keep-out).
