@@ -46,3 +46,4 @@ checks_12d2e70,2026-12-23,both,checks,75.0,0,6.3,,,,,make checks and make checks
 drc_seed2_tile_0bbe43d,2026-12-23,wre_tile,signoff drc,,,,,0,,,signoff run --seed 2 --only drc at commit 0bbe43d on the r05 C layout (6bdad2f1): PASS on another draw of 36 of 48 windows in 324 s
 drc_seed2_engine_0bbe43d,2026-12-23,wre_engine,signoff drc,,,,,0,,,signoff run --seed 2 --only drc at commit 0bbe43d on the r06 layout (2e30099b): PASS on another draw of 191 of 952 windows in 2615 s
 wre_ci_0bbe43d,2026-12-23,both,signoff,65.2,0,7.3,0,0,6644.2,,landing checks in a fresh clone of 0bbe43d with an empty HOME: 14 passed 0 failed in 90 minutes; make signoff SIGNOFF PASS tile 28 and top 31 checks; routed DEFs 6bdad2f1 and 2e30099b
+wre_ci_177037c,2026-12-24,both,signoff,65.2,0,7.3,0,0,6644.2,,landing checks in a fresh clone of 177037c with an empty HOME: 14 passed 0 failed in 90 minutes; make signoff SIGNOFF PASS tile 28 and top 31 checks in 38 minutes
