@@ -3,6 +3,8 @@ Engine interface
 
 The engine steps up to twelve subnets of a torn power-electronics network in lockstep, one per solver tile, and relaxes their interface waveforms window by window (Gauss-Jacobi waveform relaxation). You load the models and the initial conditions over APB, stream source samples in on the west edge, and take committed interface waveforms out on the east edge. This document gives what is seen at the ports and registers, fully enough to verify the engine from it. The numbers and rules that a testbench needs are stated here once.
 
+It describes release 1.2. Release 1.2 adds the register ``UNCONVERGED`` (address 0x001C), made by a functional ECO on the routed layout of release 1.1; nothing else at the ports or in the registers differs. In releases 1.0 and 1.1 address 0x001C is not a register address, and an access to it ends with ``apb_pslverr``.
+
 Clocks and resets
 -----------------
 
@@ -30,7 +32,7 @@ Each reset must be held low for at least 30 ns (three ``pclk`` periods) with bot
 A reset of the compute domain (``rst_n`` alone) does the following.
 
 * ``src_ready`` and ``res_valid`` fall in the cycle in which ``rst_n`` falls, without waiting for a clock edge, and stay low until the compute domain has left reset. No stream word is taken or given during reset.
-* The engine stops. Source words that were received but not yet used are discarded, and so are result words not yet sent. The window count, the flags, the cycle counters and ``LIMIT`` return to their reset values.
+* The engine stops. Source words that were received but not yet used are discarded, and so are result words not yet sent. The window count, the flags, ``UNCONVERGED``, the cycle counters and ``LIMIT`` return to their reset values.
 * The coefficients, the coupling and threshold memory and the window-start memory keep their contents. After such a reset you can start again without rewriting the configuration.
 * The APB side holds its own copy of the compute reset, asserted at once and released two ``pclk`` edges after ``rst_n`` rises. While it is asserted every access ends at once with ``apb_pslverr``, and an access already waiting for the compute domain is dropped and ends with ``apb_pslverr``. Such an access has no effect, unless the compute domain had already carried it out by the third ``clk`` edge after ``rst_n`` fell, while its reset was still on its way to the registers. An access that starts in the first ``pclk`` cycle after ``rst_n`` rises therefore ends with ``apb_pslverr``, and one that starts three ``pclk`` cycles or more after it is served.
 
@@ -317,6 +319,11 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
      - R
      - 0
      - [15:0] largest step length since the last start, in ``clk`` cycles
+   * - 0x001C
+     - ``UNCONVERGED``
+     - R/W1C
+     - 0
+     - [23:0] port p exceeded its threshold in the committed iteration of a window that was committed not converged; [31:24] read 0
    * - 0x0400 + 4 q
      - ``COUPLING[q]``
      - R/W
@@ -343,7 +350,7 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
      - kept
      - [17:0] coefficient i of tile t; t = 0 to 11, i = 0 to 79; reads 0
 
-``STATUS.running`` is set by a start and cleared when a stop takes effect. ``FLAGS`` bits are cleared by writing 1. ``COUPLING`` entries with a source port above 23 act as disabled. Bits of a register that are not listed read 0 and are ignored on write.
+``STATUS.running`` is set by a start and cleared when a stop takes effect. ``FLAGS`` and ``UNCONVERGED`` bits are cleared by writing 1; a write of 0 to a bit leaves it as it is. ``COUPLING`` entries with a source port above 23 act as disabled. Bits of a register that are not listed read 0 and are ignored on write.
 
 Reads of ``COEF`` return 0 without an error, also while the engine runs. Coefficients that were never written are unknown after power-up, so write all 960 before the first start.
 
@@ -359,7 +366,29 @@ Where requests can meet on one resource, the outcome is as follows.
 * Coupling and threshold memory. It serves APB while stopped and the copy into the engine at a start.
 * Waveform memory of a tile. Its write port takes each step's outputs. Its read port takes exchange reads (the previous iteration's outputs for the neighbours, which the tile also keeps as the values to compare against) and drain reads (committed outputs for the result stream) in different cycles, by a fixed schedule. An iteration never writes an entry whose committed outputs are not yet sent.
 * Register file of a tile. Its write ports are fixed by source: ports 0 and 1 for lane results and port 2 for loads, and no entry is written by two ports in one cycle.
-* APB during a run. Status reads, ``FLAGS`` and ``CTRL`` accesses are served. Configuration accesses are refused as listed above.
+* APB during a run. Status reads, ``FLAGS``, ``UNCONVERGED`` and ``CTRL`` accesses are served. Configuration accesses are refused as listed above.
+
+Ports behind a commit that was not converged
+--------------------------------------------
+
+``UNCONVERGED`` names the ports that kept changing when a window had to be committed because its iteration limit ran out.
+
+* When a window is committed not converged (bit 48 of its result header is 1), bit p of ``UNCONVERGED`` is set for each port p that exceeded its threshold in the committed iteration (see Windows and iterations). Such a commit sets at least one bit. The bits are set at the same ``clk`` edge as ``FLAGS[1]``, so a read that sees ``FLAGS[1]`` set by a commit also sees that commit's bits, and the reverse.
+* A window committed as converged sets no bit, and a restore sets none.
+* Bits accumulate over windows and over runs: a start, a stop and the end of a run leave them as they are. Only a write of 1 to a bit, or a compute reset, clears it. A write of 0 leaves the bit as it is, and bits [31:24] read 0 and ignore writes.
+* Reads and writes are served while the engine runs, with the same wait states as ``FLAGS``, and never end with ``apb_pslverr`` while the compute domain is out of reset.
+
+Where a commit and an access meet, in the ``clk`` cycle in which the compute domain carries out the access:
+
+* A write of 1 to bit p in the cycle in which a commit sets bit p: the set wins, and bit p stays 1. Bits that the write clears and the commit does not set are cleared.
+* A write of 1 to bit p that is carried out one cycle or more after the commit clears it; one carried out before the commit's cycle is followed by the set.
+* A read in the cycle in which a commit sets bits returns the value from before that commit; the next read returns the bits set.
+* A commit and a write to ``FLAGS`` in the same cycle act on ``FLAGS`` as before and do not touch ``UNCONVERGED``, and a write to ``UNCONVERGED`` does not touch ``FLAGS``.
+
+After a reset:
+
+* Compute reset (``rst_n``): ``UNCONVERGED`` reads 0 until the next commit that is not converged. The register is cleared at the first ``clk`` edge with ``rst_n`` low. An access that starts in the first ``pclk`` cycle after ``rst_n`` rises ends with ``apb_pslverr`` and has no effect, as for every register; one that starts three ``pclk`` cycles or more after it is served, and a read returns 0.
+* APB reset (``presetn``) alone: ``UNCONVERGED`` keeps its bits, and a run goes on setting them. An access that starts in the first ``pclk`` cycle after ``presetn`` rises is served normally, and a read returns the bits as they stand. A write in progress when ``presetn`` falls may or may not take effect.
 
 Tile link
 ---------
