@@ -105,6 +105,7 @@ include tests/gate/gate.mk
 include tests/bench_faults.mk
 include tests/eco/eco.mk
 include eco/eco.mk
+include tests/eco_mutants.mk
 include flow/handoff.mk
 
 # Whole sign-off of both levels, the tile first, since the top's levels check
