@@ -400,36 +400,6 @@ def main():
             raise SystemExit(f"eco patch: new flop {cell} is clocked by {clock}, only clk is handled")
         flops.append({"name": cell, "master": master, "d": take(pins["D"]), "qn": {"new": f"eco_qn_{len(flops)}"}})
 
-    # Sweep what the rewired pins leave without loads
-    loads = {net: set(users) for net, users in routed.loads.items()}
-    for rewire in rewires:
-        if rewire["old"] is not None:
-            loads[rewire["old"]].discard((rewire["inst"], rewire["pin"]))
-    for copy in copies.values():
-        for pin, net in copy["inputs"].items():
-            if "db" in net:
-                loads.setdefault(net["db"], set()).add(("eco", pin))
-    for flop in flops:
-        if "db" in flop["d"]:
-            loads.setdefault(flop["d"]["db"], set()).add(("eco", "D"))
-    removed = []
-    work = [rewire["old"] for rewire in rewires if rewire["old"] is not None]
-    while work:
-        net = work.pop()
-        if loads.get(net) or net in routed.outputs or net not in routed.driver:
-            continue
-        cell, _ = routed.driver[net]
-        master, pins = routed.cells[cell]
-        if routed.is_boundary(cell) or cell in removed:
-            continue
-        outputs = [n for p, n in pins.items() if directions[master].get(p) == "output"]
-        if any(loads.get(n) for n in outputs):
-            continue
-        removed.append(cell)
-        for pin, input_net in routed.input_pins(cell):
-            loads[input_net].discard((cell, pin))
-            work.append(input_net)
-
     # Places of the cells in the start layout
     places = {}
     in_components = False
@@ -589,6 +559,36 @@ def main():
     for flop in flops:
         flop["d"] = nearest_copy(flop["d"], flop["place"])
     print(f"eco patch: {moved} inputs taken from a nearer buffered copy", flush=True)
+
+    # Sweep what the rewired pins leave without loads
+    loads = {net: set(users) for net, users in routed.loads.items()}
+    for rewire in rewires:
+        if rewire["old"] is not None:
+            loads[rewire["old"]].discard((rewire["inst"], rewire["pin"]))
+    for copy in copies.values():
+        for pin, net in copy["inputs"].items():
+            if "db" in net:
+                loads.setdefault(net["db"], set()).add(("eco", pin))
+    for flop in flops:
+        if "db" in flop["d"]:
+            loads.setdefault(flop["d"]["db"], set()).add(("eco", "D"))
+    removed = []
+    work = [rewire["old"] for rewire in rewires if rewire["old"] is not None]
+    while work:
+        net = work.pop()
+        if loads.get(net) or net in routed.outputs or net not in routed.driver:
+            continue
+        cell, _ = routed.driver[net]
+        master, pins = routed.cells[cell]
+        if routed.is_boundary(cell) or cell in removed:
+            continue
+        outputs = [n for p, n in pins.items() if directions[master].get(p) == "output"]
+        if any(loads.get(n) for n in outputs):
+            continue
+        removed.append(cell)
+        for pin, input_net in routed.input_pins(cell):
+            loads[input_net].discard((cell, pin))
+            work.append(input_net)
 
     # Edits for the router's shell
     def net_expr(reference):

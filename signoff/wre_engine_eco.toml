@@ -21,7 +21,6 @@ reason = "release 1.2 changes release 1.1's routed top by a functional ECO; exce
 except = [
   "load_slew18198",
   "load_slew18199",
-  "load_slew18663",
   "rebuffer10158",
   "rebuffer10565",
   "rebuffer10990",
@@ -221,7 +220,7 @@ reason = "asynchronous reset pins, released through two-flop reset synchronizers
 figure = "power_mw"
 max = 176.3
 
-# The change needs 309 cells of logic and 48 flops, replaces 126 cells and
+# The change needs 309 cells of logic and 48 flops, replaces 125 cells and
 # reroutes 1,016 nets (run wre_engine_eco_r01); the bounds leave about 10%
 [[goal]]
 figure = "cells_added"
