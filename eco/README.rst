@@ -1,0 +1,82 @@
+Release 1.2: functional ECO
+===========================
+
+Release 1.2 adds the register ``UNCONVERGED`` (0x001C, doc/interface.rst) to the routed top of release 1.1 by a functional ECO. The RTL, the testbench and the flow scripts of release 1.1 stay as they are, so that ``make`` still builds release 1.1, and the tile does not change.
+
+Sources
+-------
+
+``eco/rtl.patch`` changes four RTL files. The convergence check gives out its per-port flags, the window sequencer keeps them at the convergence decision (24 flops, because an iteration start of the next window can clear the flags before the commit is reported), and the register block gains the register, its decode and its read data (24 flops). ``make eco-sources`` applies the patches to copies in ``build/eco/src``. ``eco/design.json`` names those copies for sign-off.
+
+ECO stage
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Step
+   * - ``wre_engine_eco-synth``
+     - synthesis of the patched RTL with release 1.1's settings (``build/wre_engine_eco/synth.v``)
+   * - ``wre_engine_eco-patch``
+     - ``flow/eco_patch.py`` compares the cone of every register, macro and port input of the two synthesized netlists. Cones that differ in structure are proved equal or not by a combinational miter of both netlists (fraiged by ABC). The new netlist's cones of the changed registers are copied, down to nets that exist in the routed netlist with the same structure, and each input is taken from the nearest buffered copy of its net. New flops get the clock leaf and scan enable net of the nearest flop on the ungated clock, and go into the top's ``clk`` chains ahead of the nearest flop, at most 500 flops a chain. Logic that nothing reads afterwards is removed.
+   * - ``wre_engine_eco-functional``
+     - the edits on a copy of release 1.1's routed database, in flow/eco.tcl with flow/eco_functional.tcl as its edit hook: new cells legalized with every other cell locked, touched nets routed again incrementally
+   * - ``wre_engine_eco-eco``
+     - the ECO stage for timing, flow/eco.tcl, as at every level
+   * - ``wre_engine_eco-final``
+     - final report, extraction and GDS, into ``build/wre_engine_eco``
+
+``signoff/wre_engine_eco.toml`` signs off the result against the top's locked limits, with ``[frozen]`` against release 1.1's routed top.
+
+Result
+------
+
+Run wre_engine_eco_r01 (runs/wre_engine_eco_r01.rst) at commit af18505 found 123 changed inputs: ``target_q[2]``, ``target_q[3]``, ``error_q`` and ``ack_rdata[23:0]`` of the register block, and the 48 new flops. The other 3,464 inputs whose cones differ in structure were proved equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - After the ECO
+   * - Cells added
+     -
+     - 357 (309 logic, 48 scan flops)
+   * - Cells removed
+     -
+     - 125
+   * - Nets rerouted
+     -
+     - 1,007 (sign-off's count)
+   * - Setup WNS at SS
+     - +54.1 ps
+     - +54.3 ps
+   * - Hold WNS at FF
+     - +5.9 ps
+     - +5.9 ps
+   * - Router violations
+     - 0
+     - 0
+   * - Top chains 6 to 12
+     - 471 or 472
+     - 474 to 486
+
+The slacks are those of the flow's ECO table (build/wre_engine_eco/functional/eco.csv). The ECO stage for timing found nothing to repair.
+
+Open
+----
+
+* The patched testbench (``eco/tb.patch``) does not exist yet, so sign-off's bench of this configuration runs the frozen bench, whose workload run fails on the patched RTL: it expects an access to 0x001C to end with an error.
+* ``make eco-mutants`` and ``make eco-coverage`` ran only with the frozen bench as a stand-in (1 of 30 mutants caught), which has no test of the register.
+* The whole sign-off of ``signoff/wre_engine_eco.toml``, the hand-off views from the ECO'd top, the release and the scan and reset checks of the ECO'd netlist have not run. Of sign-off's checks, ``frozen``, ``structure``, ``rtl`` (the ECO'd netlist against the patched RTL, register by register) and ``slack`` pass on run wre_engine_eco_r01 (``signoff run --only frozen,structure,rtl,slack``): setup +77.1 ps at SS and hold +5.4 ps at FF in both modes, against +77.5 and +5.4 ps in release 1.1.
+* The reference model does not have the register yet.
+
+Mutants and coverage
+--------------------
+
+``make eco-mutants`` runs ``tests/eco_mutants.py``. It reads ``eco/rtl.patch`` and draws mutants on every added or changed RTL line that holds logic (assignments, conditions, case items, input port connections, reset values and package constants). Each mutant is one change of the kind that sign-off's mutant check makes: a bit of an expression, constant or register stuck or inverted, two bits swapped, a condition or enable inverted or stuck, a term dropped, or a reset lost or always applied. The draw comes from a hash of each line's text and ``--seed``, so edits elsewhere seldom move it. Each mutant is built in its own folder under ``build/eco_mutants`` as ``tb/run.sh`` builds the bench, and every run must first pass without a mutant. The script ends with ``ECO MUTANTS: N of M caught`` and exits 1 when a mutant survives or cannot be built or run.
+
+``make eco-coverage`` runs ``tests/eco_coverage.py``. It builds the patched bench with line and toggle coverage, runs every run, merges the results and writes ``build/eco_coverage/coverage.txt``, with the points on the lines that the patch adds counted apart.
+
+Both ran on 2026-12-24 with the frozen bench as a stand-in, on its control, saturate and reset-sweep runs: 1 of 30 mutants caught in 9.4 minutes, and in ``wre_csr`` 1 of the 4 added lines reached. A bench that runs the weakened check (it prints BENCH PASS without checking) left 3 of 3 mutants alive and the script exited 1, as it must.
