@@ -140,7 +140,7 @@ One engine draws 110.8 mW at TT on the power workload in release 1.1: 7.26 mW in
    :width: 480
    :alt: M5 to M9 of the routed top
 
-The picture shows M5 to M9 of the routed top: the M8 and M9 straps across the whole die, the M5 to M7 routes of the channels and the hub between the tiles, and the keep-out in the south-west hub slot, which no wire below M8 crosses.
+The picture shows M5 to M9 of the routed top, with M5 in crimson, M6 in cyan, M7 in pink, M8 in purple and M9 in olive green (the router's default layer colours, checked by drawing M5, M6 and M7 alone). It shows the M8 and M9 straps across the whole die, the M5 to M7 routes of the channels and the hub between the tiles, and the keep-out in the south-west hub slot, which no wire below M8 crosses.
 
 The tile's grid ends on M6, whose straps are its supply pins. The top drops M7 straps onto them at 5.4 um, carries M5 to M7 over the hub and the channels, and spreads the supply on M8 and M9 straps of 1.6 um at 10.8 um a pair, a quarter of the bump pitch. The memories get M5 and M6 straps of their own at 1.08 um, because their thin M4 pins otherwise reached too few vias. The chip feeds the macro from bumps over it at 43.2 um, and that assumption is stated in doc/integration.rst.
 
