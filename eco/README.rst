@@ -67,10 +67,28 @@ The slacks are those of the flow's ECO table (build/wre_engine_eco/functional/ec
 Open
 ----
 
-* The patched testbench (``eco/tb.patch``) does not exist yet, so sign-off's bench of this configuration runs the frozen bench, whose workload run fails on the patched RTL: it expects an access to 0x001C to end with an error.
-* ``make eco-mutants`` and ``make eco-coverage`` ran only with the frozen bench as a stand-in (1 of 30 mutants caught), which has no test of the register.
+* The frozen testbench's workload run fails on the patched RTL, because it expects an access to 0x001C to end with an error. It is to be listed as a miss of this configuration once the configuration runs whole.
+* ``make eco-mutants`` and ``make eco-coverage`` ran only with the frozen bench as a stand-in (1 of 30 mutants caught), not yet with the patched bench.
 * The whole sign-off of ``signoff/wre_engine_eco.toml``, the hand-off views from the ECO'd top, the release and the scan and reset checks of the ECO'd netlist have not run. Of sign-off's checks, ``frozen``, ``structure``, ``rtl`` (the ECO'd netlist against the patched RTL, register by register) and ``slack`` pass on run wre_engine_eco_r01 (``signoff run --only frozen,structure,rtl,slack``): setup +77.1 ps at SS and hold +5.4 ps at FF in both modes, against +77.5 and +5.4 ps in release 1.1.
-* The reference model does not have the register yet.
+
+Testbench
+---------
+
+``eco/tb.patch`` turns the locked testbench into release 1.2's. Its register model decodes ``UNCONVERGED`` as a write-one-to-clear register that is served while the engine runs, whose bits [31:24] read 0, whose set bits stay set until cleared, and which reads 0 after every compute reset. Address 0x0020 takes the place of 0x001C among the invalid addresses. Three tests join the control run (``+test=stop,reset_compute,unconverged,unconverged_clear,unconverged_reset``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Covers
+   * - ``unconverged``
+     - a converged window sets no bit; a window at its limit with chosen ports' thresholds one below their changes sets exactly those ports; bits accumulate across windows, a stop and a start; writes of 0, of bits [31:24] and of single bits while running; ``FLAGS`` and ``UNCONVERGED`` writes leave each other alone; header bit 48 and ``FLAGS[1]`` agree with the ports
+   * - ``unconverged_clear``
+     - ten back-to-back windows, each with a train of clearing writes started at a different phase before the commit; after each window the register holds exactly the bits that its commit set
+   * - ``unconverged_reset``
+     - ``presetn`` alone keeps the bits and a read in the first ``pclk`` cycle is served; ``rst_n`` clears them and an access in the first ``pclk`` cycle ends with ``apb_pslverr``
+
+Six broken copies of the register block were each caught (commit clears instead of sets, clear wins the whole register, no compute reset, two bits swapped, reads 0, cleared by ``presetn``). Not covered: a write of 1 to a bit in the cycle in which the commit sets that same bit, so a register in which the clear wins bit by bit passes; that the sweep reaches every distance from the commit (reported, not required); that a refused write after ``rst_n`` has no effect; and that ``FLAGS[1]`` and the register are set at the same ``clk`` edge. With the patch the five runs took 19.4 s together, one at a time, against about 17.0 s before, so sign-off's 40 s bound on the runs must be measured again.
 
 Mutants and coverage
 --------------------

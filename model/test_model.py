@@ -140,13 +140,19 @@ def test_apb_map_and_errors():
     assert engine.apb_read(wre.coef_address(3, 7)) == (0, True)
 
     # Unmapped, misaligned and read-only
-    assert not engine.apb_write(0x001C, 1)
+    assert not engine.apb_write(0x0020, 1)
     assert not engine.apb_write(wre.ADDR_LIMIT + 2, 1)
     assert not engine.apb_write(wre.coef_address(0, 80), 1)
     assert not engine.apb_write(wre.coupling_address(24), 1)
     assert not engine.apb_write(wre.ADDR_STATUS, 1)
     assert not engine.apb_write(wre.ADDR_WINDOWS, 1)
-    assert engine.apb_read(0x001C) == (0, False)
+    assert engine.apb_read(0x0020) == (0, False)
+    assert engine.apb_read(wre.ADDR_UNCONVERGED) == (0, True)
+
+    # Release 1.1 has no register at 0x001C
+    older = wre.Engine(release=(1, 1))
+    assert not older.apb_write(wre.ADDR_UNCONVERGED, 1)
+    assert older.apb_read(wre.ADDR_UNCONVERGED) == (0, False)
 
     # Fields
     assert engine.apb_write(wre.coupling_address(3), 0xFFFFFFFF)
@@ -233,6 +239,53 @@ def test_limit_commits_unconverged():
     assert first_data_word(results, 0, 1) == (value_from_real(0.5), 0)
     assert results[WINDOW_WORDS + 1] == wre.header_word(1, 1, False, False)
     assert engine.apb_read(wre.ADDR_FLAGS) == (wre.FLAG_NOT_CONVERGED, True)
+
+
+def test_unconverged_ports():
+    print("UNCONVERGED names the ports of commits at the limit")
+    # Limit 1 commits iteration 1, in which port 0 changes by 1.0 and port 2 by 0
+    config = two_tile_config(limit=1)
+    engine = wre.Engine()
+    engine.apply(config.apb_writes())
+    results = engine.run(constant_source(1, {0: (1.0, 0.0)}))
+    assert results[0] == wre.header_word(0, 1, True, False)
+    assert engine.apb_read(wre.ADDR_UNCONVERGED) == (1 << 0, True)
+
+    # Limit 2 commits iteration 2, in which only port 2 changes (by 0.5)
+    engine.apply(wre.limit_writes(2) + wre.start_writes(config.start))
+    engine.run(constant_source(1, {0: (1.0, 0.0)}))
+    assert engine.trace[-1].committed.exceeded[:3] == [False, False, True]
+    assert engine.apb_read(wre.ADDR_UNCONVERGED) == ((1 << 0) | (1 << 2), True)
+    assert engine.apb_read(wre.ADDR_FLAGS) == (wre.FLAG_NOT_CONVERGED, True)
+
+    # Write of 0, of bits 31:24, then one bit; FLAGS is a separate register
+    assert engine.apb_write(wre.ADDR_UNCONVERGED, 0)
+    assert engine.apb_write(wre.ADDR_UNCONVERGED, 0xFF000000)
+    assert engine.apb_read(wre.ADDR_UNCONVERGED) == (0b101, True)
+    assert engine.apb_write(wre.ADDR_UNCONVERGED, 1 << 0)
+    assert engine.apb_read(wre.ADDR_UNCONVERGED) == (1 << 2, True)
+    assert engine.apb_write(wre.ADDR_FLAGS, wre.FLAG_NOT_CONVERGED)
+    assert engine.apb_read(wre.ADDR_UNCONVERGED) == (1 << 2, True)
+
+    # A converged window sets none, and served while running
+    engine.apply(wre.limit_writes(16) + wre.start_writes(config.start))
+    engine.start()
+    assert engine.send_source(constant_source(1, {0: (1.0, 0.0)})) == WINDOW_WORDS
+    assert not engine.trace[-1].not_converged
+    assert engine.apb_read(wre.ADDR_UNCONVERGED) == (1 << 2, True)
+    assert engine.apb_write(wre.ADDR_UNCONVERGED, 0xFFFFFFFF)
+    assert engine.apb_read(wre.ADDR_UNCONVERGED) == (0, True)
+    engine.stop()
+
+    # A compute reset clears the register
+    engine.apply(wre.limit_writes(1) + wre.start_writes(config.start))
+    engine.run(constant_source(1, {0: (1.0, 0.0)}))
+    assert engine.apb_read(wre.ADDR_UNCONVERGED) == (1 << 0, True)
+    engine.set_rst_n(0)
+    assert not engine.apb_write(wre.ADDR_UNCONVERGED, 1)
+    assert engine.apb_read(wre.ADDR_UNCONVERGED) == (0, False)
+    engine.set_rst_n(1)
+    assert engine.apb_read(wre.ADDR_UNCONVERGED) == (0, True)
 
 
 def test_limit_zero_acts_as_one():

@@ -39,6 +39,7 @@ ADDR_LIMIT = 0x000C
 ADDR_WINDOWS = 0x0010
 ADDR_ITER_CYCLES = 0x0014
 ADDR_STEP_CYCLES = 0x0018
+ADDR_UNCONVERGED = 0x001C
 ADDR_COUPLING = 0x0400
 ADDR_THRESHOLD = 0x0500
 ADDR_START = 0x0800
@@ -53,6 +54,12 @@ STATUS_WAITING = 1 << 2
 STATUS_RESULTS = 1 << 3
 FLAG_SATURATED = 1 << 0
 FLAG_NOT_CONVERGED = 1 << 1
+
+UNCONVERGED_MASK = (1 << PORTS) - 1
+
+# Releases 1.0 and 1.1 have no UNCONVERGED register
+RELEASE = (1, 2)
+UNCONVERGED_RELEASE = (1, 2)
 
 LIMIT_RESET = 16
 COUPLING_SOURCE_MASK = 0x1F
@@ -277,7 +284,8 @@ class WindowRecord:
 
 
 class Engine:
-    def __init__(self):
+    def __init__(self, release=RELEASE):
+        self.release = tuple(release)
         # Kept across rst_n
         self.coef_memory = [[0] * COEFS for _ in range(TILES)]
         self.coupling_memory = [0] * PORTS
@@ -293,6 +301,7 @@ class Engine:
     def _reset_control(self):
         self.limit = LIMIT_RESET
         self.flags = 0
+        self.unconverged = 0
         self.windows = 0
         self.running = False
         self.stop_pending = False
@@ -328,6 +337,8 @@ class Engine:
             ADDR_ITER_CYCLES: "ITER_CYCLES",
             ADDR_STEP_CYCLES: "STEP_CYCLES",
         }
+        if self.release >= UNCONVERGED_RELEASE:
+            fixed[ADDR_UNCONVERGED] = "UNCONVERGED"
         if address in fixed:
             return fixed[address], None
         if ADDR_COUPLING <= address < ADDR_COUPLING + 4 * PORTS:
@@ -360,6 +371,8 @@ class Engine:
             self._control(data)
         elif name == "FLAGS":
             self.flags &= ~data
+        elif name == "UNCONVERGED":
+            self.unconverged &= ~data
         elif name == "LIMIT":
             self.limit = data & 0xFF
         elif name == "COUPLING":
@@ -399,6 +412,8 @@ class Engine:
             return status, True
         if name == "FLAGS":
             return self.flags, True
+        if name == "UNCONVERGED":
+            return self.unconverged, True
         if name == "LIMIT":
             return self.limit, True
         if name == "WINDOWS":
@@ -541,6 +556,7 @@ class Engine:
         self.start_memory = start_words_from(self.states, self.held)
         if record.not_converged:
             self.flags |= FLAG_NOT_CONVERGED
+            self.unconverged |= sum(1 << p for p in range(PORTS) if record.committed.exceeded[p])
 
         self.results.append(record.header)
         for step in range(STEPS):
