@@ -55,7 +55,8 @@ endef
 $(eval $(call level_equiv,wre_tile))
 $(eval $(call level_equiv,wre_engine))
 
-# Proof of one routed level, as handed off, against its RTL: $(call routed_equiv,LEVEL)
+# Proof of one routed level, as handed off, against its RTL:
+# $(call routed_equiv,LEVEL[,TOP,SYNTHESIZED NETLIST])
 # The routed netlist is the flow's final one, which holds no physical-only
 # cells. The hints and the reference are written as for the placed proof.
 define routed_equiv
@@ -65,7 +66,7 @@ $(1)_ROUTED_EQUIV := $(BUILD)/$(1)/equiv_routed
 $(1)-routed-equiv: $$($(1)_ROUTED_EQUIV)/passed
 
 $$($(1)_ROUTED_EQUIV)/equiv.key: $(BUILD)/$(1)/final.def FORCE
-	$$(call refresh_key,$$($(1)_PLACED)/1_2_yosys.v $(BUILD)/$(1)/final.v \
+	$$(call refresh_key,$(or $(3),$$($(1)_PLACED)/1_2_yosys.v) $(BUILD)/$(1)/final.v \
 	  tools/synth.mk tools/synth.tcl tools/eqcheck/stages.tcl tools/eqcheck/routed_netlist.tcl tools/eqcheck/$(1).yaml, \
 	  { $$(call flow,$(1),$$(addprefix print-,$(EQUIV_SETTINGS) PICTURE_LEFS)); $(EQCHECK_EXE) --version; })
 
@@ -77,16 +78,16 @@ $$($(1)_ROUTED_EQUIV)/passed: $$($(1)_ROUTED_EQUIV)/equiv.key
 	SYNTH_STAGES=$$(abspath $$($(1)_ROUTED_EQUIV)/in/stages) $(MAKE) --no-print-directory -f tools/synth.mk \
 	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$$(abspath $$($(1)_ROUTED_EQUIV)/synth) \
 	  "SYNTH_EXE=$(SYNTH_EXE) $(abspath tools/eqcheck/stages.tcl)" SYNTH_THREADS=$(EQUIV_THREADS) netlist
-	cmp $$($(1)_PLACED)/1_2_yosys.v $$($(1)_ROUTED_EQUIV)/synth/synth.v
+	cmp $(or $(3),$$($(1)_PLACED)/1_2_yosys.v) $$($(1)_ROUTED_EQUIV)/synth/synth.v
 
 # Write the reference from the RTL, without the scan outputs
-	$(SYNTH_EXE) ref --top $(1) --remove-port scan_out \
+	$(SYNTH_EXE) ref --top $(or $(2),$(1)) --remove-port scan_out \
 	  $$$$($$(call flow,$(1),print-SLOW_LIB_FILES) | cut -d: -f2- | xargs realpath | sed 's/^/--lib /') \
 	  --findings $$($(1)_ROUTED_EQUIV)/in/ref.findings -o $$($(1)_ROUTED_EQUIV)/in/ref.v \
 	  $$$$($$(call flow,$(1),print-VERILOG_FILES) | cut -d: -f2-)
 
 # Write the routed netlist's copy without scan outputs
-	EQUIV_LEFS="$$$$($$(call flow,$(1),print-PICTURE_LEFS) | cut -d: -f2-)" EQUIV_TOP=$(1) \
+	EQUIV_LEFS="$$$$($$(call flow,$(1),print-PICTURE_LEFS) | cut -d: -f2-)" EQUIV_TOP=$(or $(2),$(1)) \
 	ROUTED_VERILOG=$$(abspath $(BUILD)/$(1)/final.v) EQUIV_VERILOG=$$(abspath $$($(1)_ROUTED_EQUIV)/in/net.v) \
 	  $$(call pnr_script,tools/eqcheck/routed_netlist.tcl)
 
@@ -103,6 +104,9 @@ endef
 
 $(eval $(call routed_equiv,wre_tile))
 $(eval $(call routed_equiv,wre_engine))
+
+# The ECO'd top of release 1.2 against the patched RTL
+$(eval $(call routed_equiv,wre_engine_eco,wre_engine,$(BUILD)/wre_engine_eco/synth.v))
 
 # The routed proof against a planted fault: one AND gate of the routed copy
 # turned into an OR gate, which must end in a difference (exit 1)
