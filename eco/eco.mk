@@ -90,3 +90,54 @@ $(wre_engine_eco_DIR)/final.def: $(wre_engine_eco_DIR)/eco.done
 	cp $(wre_engine_eco_RESULTS)/6_final.sdc $(wre_engine_eco_DIR)/final.sdc
 	cp $(wre_engine_eco_RESULTS)/6_final.gds $(wre_engine_eco_DIR)/final.gds
 	cp $(wre_engine_eco_RESULTS)/6_final.def $@
+
+# Hand-off views of release 1.2, built from the ECO'd top as release 1.1's
+# are from its own top, into their own folder
+HANDOFF_ECO_DIR := $(BUILD)/handoff_eco
+handoff_eco = $(MAKE) --no-print-directory HANDOFF_TOP_DIR=$(wre_engine_eco_DIR) HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
+  HANDOFF_VIEWS=views/1.2 HANDOFF_TOP_EQUIV=wre_engine_eco-routed-equiv $(1)
+
+.PHONY: handoff-eco handoff-eco-check handoff-eco-sums handoff-eco-commit handoff-eco-lef-check \
+  handoff-eco-model-check handoff-eco-pins handoff-eco-pins-fault
+handoff-eco:
+	$(call handoff_eco,handoff)
+
+handoff-eco-check handoff-eco-sums handoff-eco-commit handoff-eco-lef-check handoff-eco-model-check: handoff-eco-%:
+	$(call handoff_eco,handoff-$*)
+
+# The ECO'd abstract keeps release 1.1's pins: every PIN block of the two
+# LEF views must be equal, word for word
+handoff-eco-pins: handoff-eco
+	python3 tests/lef_pins_equal.py views/wre_engine.lef $(HANDOFF_ECO_DIR)/wre_engine.lef
+
+# The pin comparison against a copy of release 1.1's abstract with one pin
+# moved by one track, which must fail
+.PHONY: handoff-eco-pins-fault
+handoff-eco-pins-fault:
+	mkdir -p $(HANDOFF_ECO_DIR)/faults
+	sed '0,/RECT 165.312 0.000 165.336 0.084 ;/s//RECT 165.600 0.000 165.624 0.084 ;/' views/wre_engine.lef \
+	  > $(HANDOFF_ECO_DIR)/faults/moved_pin.lef
+	! cmp -s views/wre_engine.lef $(HANDOFF_ECO_DIR)/faults/moved_pin.lef
+	! python3 tests/lef_pins_equal.py views/wre_engine.lef $(HANDOFF_ECO_DIR)/faults/moved_pin.lef
+	@echo "PASS  the moved pin fails the comparison"
+
+# Project checks of the ECO'd top: layout targets, flat timing with the
+# tile, the drop split and the keep-out rating, from its own sign-off run
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/wre_engine_eco
+eco_checks = $(MAKE) --no-print-directory TOP_DIR=$(wre_engine_eco_DIR) CHECKS_DIR=$(BUILD)/checks_eco \
+  TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) $(1)
+
+.PHONY: wre_engine_eco-checks wre_engine_eco-targets wre_engine_eco-flat-timing wre_engine_eco-gate
+wre_engine_eco-checks:
+	$(call eco_checks,wre_engine-targets flat-timing ir-split keepout-rating)
+
+wre_engine_eco-targets:
+	$(call eco_checks,wre_engine-targets)
+
+wre_engine_eco-flat-timing:
+	$(call eco_checks,flat-timing)
+
+# Scan shift through every chain and the four-state reset run of the ECO'd netlist
+wre_engine_eco-gate:
+	$(MAKE) --no-print-directory GATE_DIR=$(BUILD)/gate_eco GATE_TOP_NETLIST=$(wre_engine_eco_DIR)/final.v \
+	  wre_engine-scan wre_engine-reset-x

@@ -1,6 +1,9 @@
 # Hand-off views of the engine macro
 
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_TOP_DIR := $(wre_engine_DIR)
+HANDOFF_VIEWS := views
+HANDOFF_TOP_EQUIV := wre_engine-routed-equiv
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 HANDOFF_THREADS := 2
 HANDOFF_JOBS := 2
@@ -13,8 +16,8 @@ HANDOFF_RECORDINGS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode)
 
 # Files and settings that the views read. The constraints source the
 # port-budget procedures of sign-off, so that file counts as an input too.
-HANDOFF_INPUTS := $(wre_engine_DIR)/final.def $(wre_engine_DIR)/final.v $(wre_engine_DIR)/final.spef \
-  $(wre_engine_DIR)/final.gds $(wre_tile_DIR)/final.def $(wre_tile_DIR)/final.v $(wre_tile_DIR)/final.spef \
+HANDOFF_INPUTS := $(HANDOFF_TOP_DIR)/final.def $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/final.spef \
+  $(HANDOFF_TOP_DIR)/final.gds $(wre_tile_DIR)/final.def $(wre_tile_DIR)/final.v $(wre_tile_DIR)/final.spef \
   $(foreach mode,$(HANDOFF_MODES),constraints/wre_engine.$(mode).sdc) /opt/signoff/sdc.tcl \
   flow/handoff.mk flow/handoff_sdc.tcl flow/handoff_sdc_write.tcl flow/handoff_lef.tcl flow/handoff_model.tcl \
   flow/handoff_model_calibrate.py scripts/model_figures.tcl scripts/check_models.py flow/handoff_gds.py
@@ -22,7 +25,7 @@ HANDOFF_TOP_SETTINGS := PICTURE_LEFS SLOW_LIB_FILES FAST_LIB_FILES GDS_ALLOW_EMP
 HANDOFF_TILE_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES
 
 # Name the routed layouts that a view comes from
-handoff_origin = the routed top (final.def sha256 $$(sha256sum $(wre_engine_DIR)/final.def | cut -c1-8)) \
+handoff_origin = the routed top (final.def sha256 $$(sha256sum $(HANDOFF_TOP_DIR)/final.def | cut -c1-8)) \
   and tile (final.def sha256 $$(sha256sum $(wre_tile_DIR)/final.def | cut -c1-8))
 
 .PHONY: handoff handoff-check handoff-faults handoff-commit handoff-sums handoff-lef-check handoff-gds-check \
@@ -30,28 +33,28 @@ handoff_origin = the routed top (final.def sha256 $$(sha256sum $(wre_engine_DIR)
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL) $(HANDOFF_LARGE))
 
 # Key of the routed levels, constraints, scripts, libraries and tool versions
-$(HANDOFF_DIR)/handoff.key: $(wre_engine_DIR)/final.def $(wre_tile_DIR)/final.def FORCE
+$(HANDOFF_DIR)/handoff.key: $(HANDOFF_TOP_DIR)/final.def $(wre_tile_DIR)/final.def FORCE
 	$(call refresh_key,$(HANDOFF_INPUTS), { $(call flow,wre_engine,$(addprefix print-,$(HANDOFF_TOP_SETTINGS))); \
 	  $(call flow,wre_tile,$(addprefix print-,$(HANDOFF_TILE_SETTINGS))); $(OPENROAD) -version; })
 
 # Netlist of the top with the tile's, and each level's parasitics
 $(HANDOFF_DIR)/wre_engine.v: $(HANDOFF_DIR)/handoff.key
-	cat $(wre_tile_DIR)/final.v $(wre_engine_DIR)/final.v > $@
+	cat $(wre_tile_DIR)/final.v $(HANDOFF_TOP_DIR)/final.v > $@
 
 $(HANDOFF_DIR)/wre_engine.spef: $(HANDOFF_DIR)/handoff.key
-	cp $(wre_engine_DIR)/final.spef $@
+	cp $(HANDOFF_TOP_DIR)/final.spef $@
 
 $(HANDOFF_DIR)/wre_tile.spef: $(HANDOFF_DIR)/handoff.key
 	cp $(wre_tile_DIR)/final.spef $@
 
 # Merged layout, with the memories' cells defined empty
 $(HANDOFF_DIR)/wre_engine.gds: $(HANDOFF_DIR)/handoff.key
-	python3 flow/handoff_gds.py --gds $(wre_engine_DIR)/final.gds --out $@ \
+	python3 flow/handoff_gds.py --gds $(HANDOFF_TOP_DIR)/final.gds --out $@ \
 	  --empty "$$($(call flow,wre_engine,print-GDS_ALLOW_EMPTY) | cut -d: -f2- | sed 's/^ *//')"
 
 # Abstract of the routed top
 $(HANDOFF_DIR)/wre_engine.lef: $(HANDOFF_DIR)/handoff.key
-	HANDOFF_LEFS="$(call flow_value,wre_engine,PICTURE_LEFS)" HANDOFF_DEF=$(wre_engine_DIR)/final.def \
+	HANDOFF_LEFS="$(call flow_value,wre_engine,PICTURE_LEFS)" HANDOFF_DEF=$(HANDOFF_TOP_DIR)/final.def \
 	HANDOFF_TOP_LAYER="$$($(call flow,wre_engine,print-MAX_ROUTING_LAYER) | cut -d: -f2- | tr -d ' ')" \
 	HANDOFF_KEEPOUT_UM=$(HANDOFF_KEEPOUT_UM) HANDOFF_ORIGIN="$(handoff_origin)" HANDOFF_OUT=$@ \
 	  $(OPENROAD) -exit -no_init -threads 1 flow/handoff_lef.tcl
@@ -64,7 +67,7 @@ $(HANDOFF_RECORDINGS): $(HANDOFF_DIR)/sdc/%.tcl: $(HANDOFF_DIR)/handoff.key
 	if [ $$corner = slow ]; then libs="$(call flow_value,wre_engine,SLOW_LIB_FILES)"; \
 	else libs="$(call flow_value,wre_engine,FAST_LIB_FILES)"; fi; \
 	HANDOFF_LEFS="$(call flow_value,wre_engine,PICTURE_LEFS)" HANDOFF_LIBS="$$libs" \
-	HANDOFF_DEF=$(wre_engine_DIR)/final.def HANDOFF_SPEF=$(wre_engine_DIR)/final.spef \
+	HANDOFF_DEF=$(HANDOFF_TOP_DIR)/final.def HANDOFF_SPEF=$(HANDOFF_TOP_DIR)/final.spef \
 	HANDOFF_SDC=constraints/wre_engine.$$mode.sdc HANDOFF_CORNER=$$corner HANDOFF_OUT=$@ \
 	  $(OPENROAD) -exit -no_init -threads 1 flow/handoff_sdc.tcl > $(basename $@).log 2>&1 \
 	  || { tail -n 20 $(basename $@).log; exit 1; }
@@ -104,10 +107,10 @@ $(HANDOFF_DIR)/wre_engine_%.lib: $(HANDOFF_DIR)/wre_engine.func.sdc $(HANDOFF_DI
 	  --netlist $(HANDOFF_DIR)/wre_engine.v --sdc $< --work $(HANDOFF_CALIBRATE_DIR) --exempt rst_n presetn \
 	  --out $@ | tee -a $(basename $@).log
 
-# Copy the small views into views/, to be committed
+# Copy the small views, to be committed
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SMALL))
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(HANDOFF_VIEWS)
+	cp $^ $(HANDOFF_VIEWS)/
 
 # Print the checksum of every view, for the release notes
 handoff-sums: handoff
@@ -117,11 +120,11 @@ handoff-sums: handoff
 # judges the views as they stand and builds nothing, so a missing view fails it.
 handoff-check: handoff
 	$(MAKE) --no-print-directory --keep-going handoff-lef-check handoff-gds-check handoff-netlist-check \
-	  handoff-model-check handoff-sdc-check wre_tile-routed-equiv wre_engine-routed-equiv
+	  handoff-model-check handoff-sdc-check wre_tile-routed-equiv $(HANDOFF_TOP_EQUIV)
 
 handoff_check_env = HANDOFF_DIR=$(HANDOFF_DIR) TECH_LEF="$(call flow_value,wre_engine,TECH_LEF)" \
   TOP_LEFS="$(call flow_value,wre_engine,PICTURE_LEFS)" TILE_LEFS="$(call flow_value,wre_tile,PICTURE_LEFS)" \
-  TOP_DEF=$(wre_engine_DIR)/final.def SLOW_LIBS="$(call flat_libs,SLOW)" FAST_LIBS="$(call flat_libs,FAST)" \
+  TOP_DEF=$(HANDOFF_TOP_DIR)/final.def SLOW_LIBS="$(call flat_libs,SLOW)" FAST_LIBS="$(call flat_libs,FAST)" \
   TOP_SLOW_LIBS="$(call flow_value,wre_engine,SLOW_LIB_FILES)" TOP_FAST_LIBS="$(call flow_value,wre_engine,FAST_LIB_FILES)" \
   TOP_LAYER="$$($(call flow,wre_engine,print-MAX_ROUTING_LAYER) | cut -d: -f2- | tr -d ' ')" \
   GDS_EMPTY="$$($(call flow,wre_engine,print-GDS_ALLOW_EMPTY) | cut -d: -f2- | sed 's/^ *//')" \

@@ -10,16 +10,21 @@ CHECK_CORNERS := slow fast
 TILE_DIR = $(BUILD)/wre_tile
 TOP_DIR = $(BUILD)/wre_engine
 SIGNOFF_DIR = $(BUILD)/signoff
+TOP_SIGNOFF = $(SIGNOFF_DIR)/wre_engine
+TOP_REPORT = $(TOP_SIGNOFF)/report.json
+
+# Routed folder of a level: $(call level_dir,LEVEL)
+level_dir = $(if $(filter wre_engine,$(1)),$(TOP_DIR),$(TILE_DIR))
 
 # Print a setting of a level's flow: $(call flow_value,LEVEL,NAME)
 flow_value = $$($(call flow,$(1),print-$(2)) | cut -d: -f2-)
 
 # Layout check settings of a routed level: $(call layout_env,LEVEL)
-layout_env = LEVEL=$(1) STAGE=routed DEF=$(BUILD)/$(1)/final.def CHECK_THREADS=$(CHECK_THREADS) \
+layout_env = LEVEL=$(1) STAGE=routed DEF=$(call level_dir,$(1))/final.def CHECK_THREADS=$(CHECK_THREADS) \
   LEFS="$(call flow_value,$(1),PICTURE_LEFS)" \
   MAX_ROUTING_LAYER="$$($(call flow,$(1),print-MAX_ROUTING_LAYER) | cut -d: -f2- | tr -d ' ')" \
-  FLOORPLAN_UTILIZATION="$$(awk '$$1 == "utilization" { print 100 * $$2 }' $(BUILD)/$(1)/floorplan/floorplan.txt)" \
-  KEEPOUT="$$(awk '$$1 == "keepout_um" { print $$2, $$3, $$4, $$5 }' $(BUILD)/$(1)/floorplan/floorplan.txt)"
+  FLOORPLAN_UTILIZATION="$$(awk '$$1 == "utilization" { print 100 * $$2 }' $(call level_dir,$(1))/floorplan/floorplan.txt)" \
+  KEEPOUT="$$(awk '$$1 == "keepout_um" { print $$2, $$3, $$4, $$5 }' $(call level_dir,$(1))/floorplan/floorplan.txt)"
 
 # Libraries of a corner for flat timing, both levels: $(call flat_libs,SLOW or FAST)
 flat_libs = $(call flow_value,wre_tile,$(1)_LIB_FILES) $(call flow_value,wre_engine,$(1)_LIB_FILES)
@@ -68,13 +73,13 @@ flat-timing:
 	  --slow-libs $(call flat_libs,SLOW) --fast-libs $(call flat_libs,FAST) \
 	  --tile-netlist $(TILE_DIR)/final.v --tile-spef $(TILE_DIR)/final.spef \
 	  --top-netlist $(TOP_DIR)/final.v --top-spef $(TOP_DIR)/final.spef \
-	  --top-report $(SIGNOFF_DIR)/wre_engine/report.json --tile-report $(SIGNOFF_DIR)/wre_tile/report.json \
+	  --top-report $(TOP_REPORT) --tile-report $(SIGNOFF_DIR)/wre_tile/report.json \
 	  | tee $(CHECKS_DIR)/flat_timing.log
 
 # Static IR drop of both levels against their shares of the rail, from
 # sign-off reports of the routed layouts
 ir_reports = --tile $(SIGNOFF_DIR)/wre_tile/report.json --tile-def $(TILE_DIR)/final.def \
-  --top $(SIGNOFF_DIR)/wre_engine/report.json --top-def $(TOP_DIR)/final.def
+  --top $(TOP_REPORT) --top-def $(TOP_DIR)/final.def
 
 ir-split:
 	mkdir -p $(CHECKS_DIR)
@@ -83,7 +88,7 @@ ir-split:
 # Power density around the keep-out, from sign-off's power runs of both
 # routed levels, with sign-off's memory power and with the specified figures
 KEEPOUT_SHARE := 90
-density_inputs = --top-run $(SIGNOFF_DIR)/wre_engine --tile-run $(SIGNOFF_DIR)/wre_tile \
+density_inputs = --top-run $(TOP_SIGNOFF) --tile-run $(SIGNOFF_DIR)/wre_tile \
   --top-def $(TOP_DIR)/final.def --tile-def $(TILE_DIR)/final.def \
   --lef $(call flow_value,wre_engine,PICTURE_LEFS) $(call flow_value,wre_tile,PICTURE_LEFS) \
   --macro-mw signoff/wre_engine.limits.toml signoff/wre_tile.limits.toml
