@@ -375,8 +375,8 @@ Ports behind a commit that was not converged
 
 * When a window is committed not converged (bit 48 of its result header is 1), bit p of ``UNCONVERGED`` is set for each port p that exceeded its threshold in the committed iteration (see Windows and iterations). Such a commit sets at least one bit. The bits are set at the same ``clk`` edge as ``FLAGS[1]``, so a read that sees ``FLAGS[1]`` set by a commit also sees that commit's bits, and the reverse.
 * A window committed as converged sets no bit, and a restore sets none.
-* Bits accumulate over windows and over runs: a start, a stop and the end of a run leave them as they are. Only a write of 1 to a bit, or a compute reset, clears it. A write of 0 leaves the bit as it is, and bits [31:24] read 0 and ignore writes.
-* Reads and writes are served while the engine runs, with the same wait states as ``FLAGS``, and never end with ``apb_pslverr`` while the compute domain is out of reset.
+* Bits accumulate over windows and over runs: a start, a stop and the end of a run leave them as they are. Only a write of 1 to a bit, or a compute reset, clears it.
+* Accesses never end with ``apb_pslverr`` while the compute domain is out of reset, and have the same wait states as those to ``FLAGS``.
 
 Where a commit and an access meet, in the ``clk`` cycle in which the compute domain carries out the access:
 
@@ -387,7 +387,7 @@ Where a commit and an access meet, in the ``clk`` cycle in which the compute dom
 
 After a reset:
 
-* Compute reset (``rst_n``): ``UNCONVERGED`` reads 0 until the next commit that is not converged. The register is cleared at the first ``clk`` edge with ``rst_n`` low. An access that starts in the first ``pclk`` cycle after ``rst_n`` rises ends with ``apb_pslverr`` and has no effect, as for every register; one that starts three ``pclk`` cycles or more after it is served, and a read returns 0.
+* Compute reset (``rst_n``): ``UNCONVERGED`` reads 0 until the next commit that is not converged. The register is cleared by the third ``clk`` edge after ``rst_n`` falls, as every register of the compute domain is, so a commit in the first two edges can still set bits. An access that starts in the first ``pclk`` cycle after ``rst_n`` rises ends with ``apb_pslverr`` and has no effect, as for every register; one that starts three ``pclk`` cycles or more after it is served, and a read returns 0.
 * APB reset (``presetn``) alone: ``UNCONVERGED`` keeps its bits, and a run goes on setting them. An access that starts in the first ``pclk`` cycle after ``presetn`` rises is served normally, and a read returns the bits as they stand. A write in progress when ``presetn`` falls may or may not take effect.
 
 Tile link
