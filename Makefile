@@ -108,15 +108,14 @@ include eco/eco.mk
 include tests/eco_mutants.mk
 include flow/handoff.mk
 
-# Whole sign-off of both levels, the tile first, since the top's levels check
-# reads the tile's run. The top compares the committed views with the hand-off.
+# Whole sign-off of the tile, release 1.1's top and the ECO'd top of
+# release 1.2, with the hand-off views, the project checks and their faults
 SIGNOFF_JOBS := 6
 SIGNOFF_ARGS :=
 
 .PHONY: signoff
-signoff: wre_tile-final wre_tile-views wre_engine-final handoff
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/wre_tile.toml
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/wre_engine.toml
+signoff:
+	SIGNOFF_THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
 
 # Landing checks, as continuous integration runs them
 .PHONY: ci
