@@ -234,6 +234,51 @@ max = 140
 figure = "nets_rerouted"
 max = 1120
 
+# Hand-off views of release 1.2, committed and rebuilt by make handoff-eco
+[[rebuilt]]
+committed = "views/1.2/wre_engine.lef"
+built = "$build/handoff_eco/wre_engine.lef"
+
+[[rebuilt]]
+committed = "views/1.2/wre_engine_ss.lib"
+built = "$build/handoff_eco/wre_engine_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.2/wre_engine_ff.lib"
+built = "$build/handoff_eco/wre_engine_ff.lib"
+
+[[rebuilt]]
+committed = "views/1.2/wre_engine.func.sdc"
+built = "$build/handoff_eco/wre_engine.func.sdc"
+
+[[rebuilt]]
+committed = "views/1.2/wre_engine.shift.sdc"
+built = "$build/handoff_eco/wre_engine.shift.sdc"
+
+# Faults of the hand-off checks, planted into release 1.2's built views
+[[fault]]
+name = "handoff_lef_dropped_pin"
+build = "HANDOFF_DIR=build/handoff_eco python3 tests/handoff_faults.py --plant dropped_pin"
+command = "make handoff-eco-lef-check"
+says = "FAIL  lef/pins"
+needs = ["$build/handoff_eco/wre_engine.lef", "$build/handoff_eco/wre_engine.v", "$build/wre_engine_eco/final.def"]
+
+[[fault]]
+name = "handoff_model_removed_arc"
+build = "HANDOFF_DIR=build/handoff_eco python3 tests/handoff_faults.py --plant removed_arc"
+command = "make handoff-eco-model-check HANDOFF_REUSE_FLAT=1"
+says = "FAIL  src_data[5] setup: in the flat timing, missing from the model"
+needs = ["$build/handoff_eco/wre_engine_ss.lib", "$build/handoff_eco/wre_engine_ff.lib", "$build/handoff_eco/wre_engine.v",
+  "$build/handoff_eco/wre_engine.spef", "$build/handoff_eco/wre_tile.spef", "$build/handoff_eco/wre_engine.func.sdc",
+  "$build/handoff_eco/check/flat_ss.tsv", "$build/handoff_eco/check/flat_ff.tsv"]
+
+[[fault]]
+name = "handoff_eco_moved_pin"
+build = "sed -i '0,/RECT 165.312 0.000 165.336 0.084 ;/s//RECT 165.600 0.000 165.624 0.084 ;/' build/handoff_eco/wre_engine.lef"
+command = "python3 tests/lef_pins_equal.py views/wre_engine.lef build/handoff_eco/wre_engine.lef"
+says = "FAIL  pin apb_paddr[0] differs"
+needs = ["$build/handoff_eco/wre_engine.lef"]
+
 # The top is fed at the chip's bumps over the macro (doc/integration.rst)
 [power]
 # The workload configures over APB at 100 MHz and is measured from the first
