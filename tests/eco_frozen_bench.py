@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-ROW = "eco-frozen-bench:"
+ROW = "eco-frozen-bench."
 
 
 # Read the listed misses of the frozen bench, by run name
