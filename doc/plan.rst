@@ -154,4 +154,4 @@ RTL freeze
 
 The RTL is frozen at commit c8f69dd, the last change to rtl/ and models/ before the first routed pass, and both levels of that pass were built from it. After the freeze, an RTL change needs a reason from a report, a review or a failing test. Two changes have been made since: the commit sent with the convergence decision (7160fe3, from the review of the moved keep-out) and the memories' clock gates of release 1.1 (ccca231, from the power breakdown of release 1.0), each reviewed in doc/design_review.rst. The outlines of that pass, which the limits can now take up, are listed in runs/outlines.rst: the tile's die is 71.604 x 55.080 um with a 69.444 x 52.920 um core, and the top's die is 334.476 x 278.910 um with a 322.164 x 268.650 um core.
 
-Release 1.2 changes the frozen design only by a functional ECO on release 1.1's routed top. rtl/ stays as it is, and eco/rtl.patch adds ``UNCONVERGED``: the convergence check gives out its 24 per-port flags, the window sequencer keeps them at the decision in 24 flops, because an iteration start of the next window can clear the flags before the commit is reported, and the register block sets the register in the cycle in which it sets ``FLAGS[1]``. The ECO stage copies the changed logic from the patched RTL's synthesis onto the routed top beside the logic that it joins, without moving a start cell (eco/README.rst). The tile does not change.
+Release 1.2 changes the frozen design only by a functional ECO on release 1.1's routed top. Its reason is a request of the engine's users: a window committed at its iteration limit is flagged, but the ports that kept changing are not named, and tuning thresholds and coupling needs them. rtl/ stays as it is, and eco/rtl.patch adds ``UNCONVERGED``: the convergence check gives out its 24 per-port flags, the window sequencer keeps them at the decision in 24 flops, and the register block sets the register in the cycle in which it sets ``FLAGS[1]``. By the step timer's schedule the flags would still hold when the commit is reported, 8 cycles before the next window's iteration start clears them, but the captured copy keeps the register independent of that schedule. The ECO stage copies the changed logic from the patched RTL's synthesis onto the routed top beside the logic that it joins, without moving a start cell (eco/README.rst). The tile does not change.

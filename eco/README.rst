@@ -6,7 +6,7 @@ Release 1.2 adds the register ``UNCONVERGED`` (0x001C, doc/interface.rst) to the
 Sources
 -------
 
-``eco/rtl.patch`` changes four RTL files. The convergence check gives out its per-port flags, the window sequencer keeps them at the convergence decision (24 flops, because an iteration start of the next window can clear the flags before the commit is reported), and the register block gains the register, its decode and its read data (24 flops). ``make eco-sources`` applies the patches to copies in ``build/eco/src``. ``eco/design.json`` names those copies for sign-off.
+``eco/rtl.patch`` changes four RTL files. The convergence check gives out its per-port flags, the window sequencer keeps them at the convergence decision (24 flops, so that the register does not depend on when the next window's iteration start clears the flags), and the register block gains the register, its decode and its read data (24 flops). ``make eco-sources`` applies the patches to copies in ``build/eco/src``. ``eco/design.json`` names those copies for sign-off.
 
 ECO stage
 ---------
@@ -60,9 +60,9 @@ Run wre_engine_eco_r01 (runs/wre_engine_eco_r01.rst) at commit af18505 found 123
      - 0
    * - Top chains 6 to 12
      - 471 or 472
-     - 474 to 486
+     - 473 to 486
 
-The slacks are those of the flow's ECO table (build/wre_engine_eco/functional/eco.csv). The ECO stage for timing found nothing to repair.
+The slacks are those of the flow's ECO table (build/wre_engine_eco/functional/eco.csv). The ECO stage for timing found nothing to repair. The stage removes the whole wire of each of the 745 nets that the edits touch (11 of them clock leaves) and routes them again. Sign-off's ``nets_rerouted`` counts every net whose wires differ from release 1.1's, 1,007, and the goal bounds that count. The 262 between them are not broken down here, and the detailed router is known to rip up neighbouring wires where it needs their tracks.
 
 Open
 ----

@@ -16,6 +16,23 @@ wre_engine,setup_slack_ns,0.077542
 wre_engine,synth_cells,25951
 wre_engine,timed_endpoints,37168
 wre_engine,wire_length_um,629561
+wre_engine_eco,bench_compute_end_ns,26225
+wre_engine_eco,bench_compute_start_ns,12203
+wre_engine_eco,bench_iteration_cycles,1286
+wre_engine_eco,bench_step_cycles,39
+wre_engine_eco,cell_area_um2,6656.78
+wre_engine_eco,core_area_um2,86549.4
+wre_engine_eco,die_area_um2,93288.7
+wre_engine_eco,excepted_endpoints,352
+wre_engine_eco,exceptions,13
+wre_engine_eco,hold_slack_ns,0.00535
+wre_engine_eco,max_delays_ns,0.9
+wre_engine_eco,period_ns,0.9009
+wre_engine_eco,power_mw,110.928
+wre_engine_eco,setup_slack_ns,0.077075
+wre_engine_eco,synth_cells,25678
+wre_engine_eco,timed_endpoints,37408
+wre_engine_eco,wire_length_um,636105
 wre_tile,bench_compute_end_ns,26225
 wre_tile,bench_compute_start_ns,12203
 wre_tile,bench_iteration_cycles,1286
