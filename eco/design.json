@@ -83,7 +83,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/wre_engine/config.mk",
+    "config": "flow/wre_engine_eco/config.mk",
     "sdc": [
       "constraints/wre_engine.func.sdc"
     ]
