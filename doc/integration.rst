@@ -73,7 +73,7 @@ The macro has 99 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, shift
      - 136
    * - 1 to 14
      - the top's ``clk`` domain
-     - 471 or 472
+     - 471 or 472 in release 1.1; in release 1.2 chains 6 to 12 hold 477, 486, 479, 474, 473, 485 and 477
    * - 15 + 7 t + k
      - chain k of tile t (k = 0 to 6, t = 0 to 11)
      - 474 or 475
@@ -413,3 +413,75 @@ A gap is the flat figure minus the model's. The hand-off constraints gave the sa
      - the source stream's input budget 20 ps short, the case analysis on ``scan_en`` dropped
    * - equivalence
      - one AND gate of the routed tile turned into an OR gate (``make wre_tile-routed-equiv-fault``)
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's macro with the register ``UNCONVERGED`` (0x001C, doc/interface.rst) added by a functional ECO. The outline, the pins and their order, the supply straps, the keep-out and every placed cell of release 1.1 stay where they were, so a chip floorplan of release 1.1 takes it unchanged. What changes for you is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - register map
+     - 0x001C is no register, and an access to it ends with ``apb_pslverr``
+     - ``UNCONVERGED`` at 0x001C, R/W1C, cleared by the compute reset; 0x0020 is the first invalid address
+   * - scan chains 6 to 12 (top, ``clk``)
+     - 471 or 472 flip-flops
+     - 477, 486, 479, 474, 473, 485 and 477; chains 6, 10, 11 and 12 hold an odd number of new flops, so their output's polarity inverts against release 1.1
+   * - cells at the top
+     - 49,177
+     - 49,409 (357 added, 125 removed)
+   * - power at TT, computing
+     - 110.84 mW
+     - 110.93 mW
+   * - static IR drop at the top
+     - 0.768%
+     - 0.768%
+   * - setup at SS, hold at FF (top)
+     - +77.5 ps, +5.35 ps
+     - +77.1 ps, +5.35 ps
+   * - mean ``clk`` arrival at the port registers
+     - 360, 268 and 216 ps at SS, TT and FF
+     - unchanged
+   * - hand-off views
+     - views/, from ``final.def`` sha256 6d67a765
+     - views/1.2/, from ``final.def`` sha256 23ebb261, built by ``make handoff-eco`` into ``build/handoff_eco/``
+
+The abstract's pins are those of release 1.1, shape for shape (``make handoff-eco-pins``), and ``make handoff-eco-check`` runs every check of the views above on release 1.2's. The figures come from run wre_engine_eco_r02 (runs/wre_engine_eco_r02_signoff.rst). Its model comparison, on the views of release 1.2:
+
+.. list-table:: Models against the flat timing, ``make handoff-eco-check`` on the views of release 1.2 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Arcs
+     - Worst at SS, flat and model
+     - Largest gap at SS
+     - Worst at FF, flat and model
+     - Largest gap at FF
+   * - setup
+     - 214
+     - 47.12 and 47.13
+     - +0.05 (``scan_in[72]``)
+     - 16.13 and 16.13
+     - -0.06 (``scan_in[34]``)
+   * - hold
+     - 214
+     - 280.86 and 280.88
+     - -0.67 (``src_valid``)
+     - 173.55 and 173.56
+     - -1.99 (``src_valid``)
+   * - clock-to-output, late
+     - 199
+     - 722.45 and 722.61
+     - -0.64 (``res_data[0]``)
+     - 426.20 and 426.60
+     - -0.40 (``scan_out[17]``)
+   * - clock-to-output, early
+     - 199
+     - 156.75 and 156.70
+     - +0.71 (``res_data[37]``)
+     - 87.95 and 87.93
+     - +0.36 (``res_data[30]``)
