@@ -141,3 +141,11 @@ wre_engine_eco-flat-timing:
 wre_engine_eco-gate:
 	$(MAKE) --no-print-directory GATE_DIR=$(BUILD)/gate_eco GATE_TOP_NETLIST=$(wre_engine_eco_DIR)/final.v \
 	  wre_engine-scan wre_engine-reset-x
+
+# Picture of the ECO'd top with the copied logic and the new flops highlighted
+.PHONY: wre_engine_eco-picture
+wre_engine_eco-picture: doc/images/wre_engine_eco_cells.png
+doc/images/wre_engine_eco_cells.png: $(wre_engine_eco_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(call eco_flow_value,PICTURE_LEFS)" \
+	PICTURE_GROUPS="eco_* *unconverged*" PICTURE_WIDTH="$(call eco_flow_value,PICTURE_WIDTH)" \
+	  $(call open_picture,flow/picture.tcl)
