@@ -125,7 +125,7 @@ handoff-eco-pins-fault:
 # tile, the drop split and the keep-out rating, from its own sign-off run
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/wre_engine_eco
 eco_checks = $(MAKE) --no-print-directory TOP_DIR=$(wre_engine_eco_DIR) CHECKS_DIR=$(BUILD)/checks_eco \
-  TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) $(1)
+  TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) TOP_CONFIG=wre_engine_eco $(1)
 
 .PHONY: wre_engine_eco-checks wre_engine_eco-targets wre_engine_eco-flat-timing wre_engine_eco-gate
 wre_engine_eco-checks:

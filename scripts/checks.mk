@@ -12,6 +12,7 @@ TOP_DIR = $(BUILD)/wre_engine
 SIGNOFF_DIR = $(BUILD)/signoff
 TOP_SIGNOFF = $(SIGNOFF_DIR)/wre_engine
 TOP_REPORT = $(TOP_SIGNOFF)/report.json
+TOP_CONFIG = wre_engine
 
 # Routed folder of a level: $(call level_dir,LEVEL)
 level_dir = $(if $(filter wre_engine,$(1)),$(TOP_DIR),$(TILE_DIR))
@@ -83,12 +84,12 @@ ir_reports = --tile $(SIGNOFF_DIR)/wre_tile/report.json --tile-def $(TILE_DIR)/f
 
 ir-split:
 	mkdir -p $(CHECKS_DIR)
-	set -o pipefail; python3 scripts/ir_split.py $(ir_reports) | tee $(CHECKS_DIR)/ir_split.log
+	set -o pipefail; python3 scripts/ir_split.py $(ir_reports) --top-config $(TOP_CONFIG) | tee $(CHECKS_DIR)/ir_split.log
 
 # Power density around the keep-out, from sign-off's power runs of both
 # routed levels, with sign-off's memory power and with the specified figures
 KEEPOUT_SHARE := 90
-density_inputs = --top-run $(TOP_SIGNOFF) --tile-run $(SIGNOFF_DIR)/wre_tile \
+density_inputs = --top-run $(TOP_SIGNOFF) --top-config $(TOP_CONFIG) --tile-run $(SIGNOFF_DIR)/wre_tile \
   --top-def $(TOP_DIR)/final.def --tile-def $(TILE_DIR)/final.def \
   --lef $(call flow_value,wre_engine,PICTURE_LEFS) $(call flow_value,wre_tile,PICTURE_LEFS) \
   --macro-mw signoff/wre_engine.limits.toml signoff/wre_tile.limits.toml

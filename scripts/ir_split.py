@@ -42,19 +42,20 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def read_drops(path, level, layout):
+def read_drops(path, level, layout, name=None):
     try:
         with open(path) as handle:
             report = json.load(handle)
     except (OSError, ValueError) as error:
         raise CannotJudge(f"{level}: cannot read {path}: {error}")
-    if report.get("name") != level:
-        raise CannotJudge(f"{path} is the report of {report.get('name')!r}, not {level}")
+    if report.get("name") != (name or level):
+        raise CannotJudge(f"{path} is the report of {report.get('name')!r}, not {name or level}")
 
     # Require the report to be of the layout that is judged
     if layout:
+        folder = os.path.basename(os.path.dirname(os.path.abspath(layout)))
         recorded = {name: value for name, value in report.get("inputs", {}).items()
-                    if name.endswith(f"{level}/final.def")}
+                    if name.endswith(f"{folder}/final.def")}
         if not recorded:
             raise CannotJudge(f"{level}: {path} records no final.def among its inputs")
         if sha256(layout) not in recorded.values():
@@ -100,13 +101,14 @@ def main():
     parser.add_argument("--top", default="build/signoff/wre_engine/report.json")
     parser.add_argument("--tile-def", help="the tile's routed DEF, which the report must be of")
     parser.add_argument("--top-def", help="the top's routed DEF, which the report must be of")
+    parser.add_argument("--top-config", help="the top's sign-off configuration, if not named as the top")
     parser.add_argument("--limits", default=os.path.join(ROOT, "signoff"), help="folder of the limits files")
     args = parser.parse_args()
 
     try:
         limits = {level: read_limit(level, args.limits) for level in SHARES}
         drops = {"wre_tile": read_drops(args.tile, "wre_tile", args.tile_def),
-                 "wre_engine": read_drops(args.top, "wre_engine", args.top_def)}
+                 "wre_engine": read_drops(args.top, "wre_engine", args.top_def, args.top_config)}
     except CannotJudge as error:
         print(f"ERROR {error}")
         print("IR SPLIT FAIL: cannot judge")

@@ -22,14 +22,14 @@ class InputError(Exception):
     pass
 
 
-def read_report(run, level):
+def read_report(run, level, name=None):
     path = Path(run) / "report.json"
     try:
         report = json.loads(path.read_text())
     except (OSError, ValueError) as error:
         raise InputError(f"{level}: cannot read {path}: {error}")
-    if report.get("name") != level:
-        raise InputError(f"{path} is the report of {report.get('name')!r}, not {level}")
+    if report.get("name") != (name or level):
+        raise InputError(f"{path} is the report of {report.get('name')!r}, not {name or level}")
     check = report.get("checks", {}).get("power")
     if not check or check.get("status") != "pass":
         status = check.get("status") if check else "not run"
@@ -305,7 +305,7 @@ def make_map(args):
     print(f"{args.tile}: {len(tile_sources)} instances, {tile_mw:.3f} mW")
 
     # Place the top's run, each tile at its own run's power
-    top_report = read_report(args.top_run, args.top)
+    top_report = read_report(args.top_run, args.top, args.top_config)
     top_mw = top_report["figures"]["power_mw"]
     counted = [float(value) for note in top_report["checks"]["power"].get("notes", [])
                for value in re.findall(rf"^each {args.tile} counts with the ([\d.]+) mW of its own run$", note)]
@@ -434,6 +434,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs with the size of every master")
     parser.add_argument("--macro-mw", nargs="+", required=True, help="configurations with [power.macro_mw]")
     parser.add_argument("--top", default="wre_engine")
+    parser.add_argument("--top-config", help="the top's sign-off configuration, if not named as the top")
     parser.add_argument("--tile", default="wre_tile")
     parser.add_argument("--window", type=float, default=40.0, help="keep-out side in um")
     parser.add_argument("--neighbourhood", type=float, default=120.0, help="side of the square around a window, in um")
