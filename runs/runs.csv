@@ -60,3 +60,6 @@ wre_engine_release_b7fd29c,2026-12-24,wre_engine,signoff,77.5,0,5.4,0,0,6623.4,,
 wre_ci_b7fd29c,2026-12-24,both,signoff,77.5,0,5.4,0,0,6623.4,,110.84,landing checks in a fresh clone of b7fd29c with an empty HOME and an emptied build folder: 18 passed 0 failed in 97 minutes; routed DEFs 43bf16df and 6d67a765; all nine hand-off views equal to the release table
 wre_engine_eco_r01,2026-12-24,wre_engine_eco,final,54.3,0,5.9,,0,,,,functional ECO on release 1.1's routed top: 357 cells added (309 logic and 48 scan flops) and 125 removed and 1007 nets rerouted (sign-off count); nothing for the timing ECO to repair
 wre_engine_eco_r02_signoff,2026-12-24,wre_engine_eco,signoff,77.1,0,5.35,0,0,6656.8,49409,110.93,whole sign-off with --record at 52a55fd on the ECO'd top (23ebb261) with the patched testbench: SIGNOFF PASS 30 checks (rebuilt and faults not yet listed); scan and X checks and layout check pass
+wre_engine_eco_drc_seed2,2026-12-24,wre_engine_eco,signoff,,,,,0,,,,signoff --only drc --seed 2 on the ECO'd top (23ebb261): PASS 0 violations on a second draw of 191 of 952 windows
+wre_engine_eco_flat_5037add,2026-12-24,wre_engine_eco,signoff,55.3,0,5.69,,,,,,flat timing of the ECO'd top with the routed tile (make wre_engine_eco-flat-timing): FLAT TIMING PASS; ir split 0.880/0.838%; keep-out 96.4/96.5%
+wre_tile_release_5037add,2026-12-24,wre_tile,signoff,71.9,0,6.6,0,0,2372.7,,7.264,signoff run --release at 5037add on the unchanged tile (43bf16df): SIGNOFF PASS 29 checks

@@ -66,4 +66,9 @@ The figures went into runs/signoff.csv under ``wre_engine_eco``. Beside it, the 
 
 The worst clock slew moves to a leaf that the new flops joined (``clknet_leaf_102_clk``, 35 to 50 sinks); sign-off's clocks check passes. The bench's runs took 28.7 s in sign-off's RTL simulation, inside the 40 s bound.
 
-Not run here: DRC on a second draw of windows, flat timing of the ECO'd top with the tile, and ``signoff run --release``. They are recorded in runs/runs.csv as they finish.
+Later runs on the same layout, at commit 5037add:
+
+* DRC on a second draw of windows (``signoff run --only drc --seed 2``): PASS, 0 violations in another 191 of the 952 windows, with the 14 rules that stock blocks break left out as in the first draw.
+* Flat timing of the ECO'd top with every tile's routed netlist (``make wre_engine_eco-flat-timing``, with the report of this run): setup +55.3 ps at SS and hold +5.7 ps at FF, against +54.6 and +5.7 ps in release 1.1. The drop split gives 0.880% on ``VDD`` and 0.838% on ``VSS``, and the keep-out rates 96.4% with sign-off's power and 96.5% with the memories at their specified power, as in release 1.1.
+
+``signoff run --release`` of the ECO configuration waits for the testbench changes that followed this run.
