@@ -1,3 +1,134 @@
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -87,8 +87,8 @@
+      - ``+test=workload,backpressure,restart,reconfig``, start state seed 4
+      - the workload case with the streams at the specified clocks, with random gaps on ``src_valid`` and short random ``res_ready`` stalls (the configuration and the final read-back use the fast ``pclk``); reads ``ITER_CYCLES`` and ``STEP_CYCLES``, times single-iteration windows by their header spacing, and prints ``FIGURE step_cycles`` and ``FIGURE iteration_cycles``; ``FIGURE compute_start_ns`` and ``FIGURE compute_end_ns`` mark the first segment from its start to its last result, as the power window; then the restart_held case played as one segment, with ``res_ready`` held low for several windows until the engine waits, checking the source count against ``WINDOWS``, then source starvation longer than a window; the restart case with a stop after a commit and the next segment's words sent while stopped; restart_held; the reconfig case with refused writes and reads while running, read-only registers, invalid and unaligned addresses, the ``START`` staging rule, and read-back of every register written
+    * - control
+-     - ``+test=stop,reset_compute``
+-     - stops while waiting for source words (none in, part of a window in); a stop while stopped; start and stop written together; a start while running; ``rst_n`` falling early and late in the ``clk`` cycle with a result or a source word on offer, an access in the first ``pclk`` cycle after it, and the case rerun from word 0; ``presetn`` falling early and late in the ``pclk`` cycle during a read with both streams moving, and an access in the first ``pclk`` cycle after it; segment 1 of the coef_keep case, whose segment 0 is the short case that the run has just completed
++     - ``+test=stop,reset_compute,unconverged,unconverged_clear,unconverged_reset``
++     - stops while waiting for source words (none in, part of a window in); a stop while stopped; start and stop written together; a start while running; ``rst_n`` falling early and late in the ``clk`` cycle with a result or a source word on offer, an access in the first ``pclk`` cycle after it, and the case rerun from word 0; ``presetn`` falling early and late in the ``pclk`` cycle during a read with both streams moving, and an access in the first ``pclk`` cycle after it; segment 1 of the coef_keep case, whose segment 0 is the short case that the run has just completed; the three ``UNCONVERGED`` tests described below
+    * - saturate
+      - ``+test=saturate,margins``
+      - header flags of the committed iteration only, ``FLAGS`` bit 0 set by an earlier iteration, a window converging at the limit, the write-one-to-clear rule of ``FLAGS``, and every state row of three tiles clipped high or low in a committed window and shown on an output; the margins case, in which every row of every tile rounds sums one bit above a tie and ties of both parities, each port in turn exceeds its threshold by exactly one with a change of 2^27 - 1, upward on one port of each tile and downward on the other, port 22 at step 31, and every port moves up and then down by exactly its threshold without exceeding it
+@@ -110,8 +110,82 @@
+ the access with ``apb_pslverr`` because the compute domain is still in reset.
+ ``LIMIT`` then reads 16.
+ 
+-The tests ``reset_apb``, ``coef_keep`` and ``margins`` can also run on their
+-own.
++UNCONVERGED
++-----------
++
++The three ``UNCONVERGED`` tests play single-iteration windows of the short
++case, whose later copies of the source raise every word so that all 24 ports
++move. A port is chosen by a threshold of 0 and left out by the top of the
++range (2^27 - 1). The testbench works out from the result words and the held
++values which ports exceeded their thresholds, and checks that they are the
++chosen ones and that the header's bit 48 agrees.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Test
++     - Covers
++   * - ``unconverged``
++     - a converged window sets no bit; a window at its limit sets exactly its chosen ports; bits accumulate across windows, a stop and a start; writes of 0, of bits [31:24] and of single bits while running; ``FLAGS`` and ``UNCONVERGED`` writes leave each other alone; five windows whose chosen ports are those whose number plus one has bit 0, 1, 2, 3 or 4 set, so that every port is set alone by some window and left clear by another, and each window's bits are cleared by a write of exactly those bits
++   * - ``unconverged_clear``
++     - one window with other ports sets bits outside the sweep's set, then a run of back-to-back windows places one access around each commit, as described below
++   * - ``unconverged_reset``
++     - ``presetn`` alone keeps the bits and a read in the first ``pclk`` cycle is served; ``rst_n`` clears them and an access in the first ``pclk`` cycle ends with ``apb_pslverr``
++
++The sweep of ``unconverged_clear`` runs at the fast ``pclk``, where an access
++is carried out a fixed number of ``clk`` cycles after it is driven. Its
++distance is counted in ``clk`` cycles from the drive to the header of its
++window. Trains of ``UNCONVERGED`` reads in the first two windows give a rough
++bracket, and from the third window on each window takes a single access,
++placed by the spacing of the last two headers. Reads then find the commit
++cycle, the distance at which a read still returns the old value while one
++driven a cycle later returns the commit's bits. The first window after a
++start offers its header at least one cycle later than the others, so only
++the placed accesses are judged. The run fails unless every access below was
++carried out, each in its own window.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Access
++     - Cycle, from the commit cycle
++     - Must leave
++   * - ``UNCONVERGED`` read
++     - 0 and +1
++     - the old value, then the commit's bits
++   * - ``FLAGS`` read
++     - 0 and +1
++     - ``FLAGS[1]`` clear, then set, so that it is set at the same edge as ``UNCONVERGED``
++   * - ``UNCONVERGED`` write of ones, with bits outside the commit's set
++     - 0
++     - exactly the commit's bits, because the set wins and the other bits are cleared
++   * - ``UNCONVERGED`` write of ones
++     - -1 and +1
++     - the commit's bits, then 0
++   * - ``FLAGS`` write of bit 1
++     - 0
++     - ``FLAGS[1]`` set and ``UNCONVERGED`` untouched
++
++The sweep takes 10 windows of the 24 that it may use. The following broken
++copies of the patched register block each fail the control run, with the line
++shown.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Broken copy
++     - Line that shows it
++   * - the clear wins bit by bit in the commit cycle
++     - ``UNCONVERGED read 000000 after window 7, expected 218409``
++   * - the commit cycle drops the write, so the set wins the whole register
++     - ``UNCONVERGED read a1c62d after window 7, expected 218409``
++   * - the bits are set one ``clk`` edge after ``FLAGS[1]``
++     - ``FLAGS[1] read 1 in the commit cycle of UNCONVERGED, so the two are not set at the same clk edge``
++   * - the sweep limited to 8 windows (a testbench copy)
++     - ``the sweep has no UNCONVERGED write one cycle after the commit cycle``
++
++The tests ``reset_apb``, ``coef_keep``, ``margins`` and the three
++``UNCONVERGED`` tests can also run on their own.
+ 
+ Checks in every cycle
+ ---------------------
+@@ -520,6 +594,12 @@
+ earlier set of six runs, with the workload and restart tests apart and 50
+ margins windows, took 265 us and 43 s in sign-off, above its 40 s guide.
+ 
++The table predates the ``UNCONVERGED`` tests. With them the control run takes
++7.4 s in ``tb/run.sh`` and the five runs 21.5 s together. Built as sign-off
++builds its bench, without the monitor, and run one at a time, the five runs
++took 23.8 s. Sign-off's own figure for the engine has not been measured again,
++and it was 35.0 s without these tests, so check it against the 40 s bound.
++
+ Sign-off's gatesim repeats every run on the synthesized and the final
+ netlist from four start states. At the tile level
+ (``signoff run signoff/wre_tile.toml --only gatesim -j 2``) all 10 items
+@@ -539,3 +619,6 @@
+ * A lane term kept through a reset shows at the engine's ports only from some power-up states. The tile unit bench tests it at the tile's pins.
+ * The decision monitor runs only in ``tb/run.sh`` and on the RTL. Sign-off's bench, gatesim and mutants run without it.
+ * The commands that wait for the schedule after the decision (restore data, save reads, the next step 0) are reported by the decision monitor but not bounded.
++* A refused ``UNCONVERGED`` write in the first ``pclk`` cycle after ``rst_n``. The register reads 0 then and a write can only clear bits, so no effect could show.
++* Which ``UNCONVERGED`` bits the case data sets. The runs that play case data only check that the register is 0 exactly when no header since the reset had bit 48.
++* Accesses placed around a commit at the 100 MHz ``pclk``. The sweep places them at the fast ``pclk`` only.
+diff -ruN a/tb/run.sh b/tb/run.sh
+--- a/tb/run.sh
++++ b/tb/run.sh
+@@ -13,7 +13,7 @@
+ 
+ runs=(
+   "workload|+test=workload,backpressure,restart,reconfig +seed=1 +verilator+rand+reset+2 +verilator+seed+4"
+-  "control|+test=stop,reset_compute +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
++  "control|+test=stop,reset_compute,unconverged,unconverged_clear,unconverged_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
+   "saturate|+test=saturate,margins +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+   "reset_sweep_1|+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
+   "reset_sweep_2|+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
 diff -ruN a/tb/wre_engine_tb.sv b/tb/wre_engine_tb.sv
 --- a/tb/wre_engine_tb.sv
 +++ b/tb/wre_engine_tb.sv
@@ -257,7 +388,7 @@ diff -ruN a/tb/wre_engine_tb.sv b/tb/wre_engine_tb.sv
      foreach (invalid[i])
        apb_write(invalid[i], random_word());
      if (engine_state != ENGINE_RUNNING)
-@@ -2224,6 +2296,412 @@
+@@ -2224,6 +2296,653 @@
      run_case(1, 0);
    endtask
  
@@ -279,7 +410,7 @@ diff -ruN a/tb/wre_engine_tb.sv b/tb/wre_engine_tb.sv
 +  int          loop_steps;
 +  int          loop_pair;
 +  int          loop_words;
-+  int          loop_span;
++  int          loop_code_bits;
 +  int          loop_windows;
 +
 +  // Load the short case's configuration and keep results instead of comparing them.
@@ -332,6 +463,17 @@ diff -ruN a/tb/wre_engine_tb.sv b/tb/wre_engine_tb.sv
 +
 +  function automatic logic [26:0] port_threshold(input logic [23:0] chosen, input int p);
 +    return chosen[p] ? 27'h0 : CHANGE_MAX;
++  endfunction
++
++  // Ports p whose number p + 1 has bit k set. Over the five sets every port has
++  // its own pattern, so a lost, stuck or swapped bit shows in one of them.
++  localparam int PORT_CODE_BITS = 5;
++
++  function automatic logic [23:0] port_code(input int k);
++    logic [23:0] chosen;
++    for (int p = 0; p < loop_ports; p++)
++      chosen[p] = ((p + 1) >> k) & 1;
++    return chosen;
 +  endfunction
 +
 +  task automatic wait_free_words(input int words, input real limit_ns);
@@ -411,9 +553,11 @@ diff -ruN a/tb/wre_engine_tb.sv b/tb/wre_engine_tb.sv
 +    logic [23:0] second;
 +    logic [23:0] total;
 +    logic [23:0] bit_one;
++    logic [23:0] chosen;
++    logic [23:0] exceeded;
 +    pclk_period = pclk_config_period;
 +    begin_test(40.0e3);
-+    unconverged_setup(2);
++    unconverged_setup(2 + PORT_CODE_BITS);
 +
 +    // Thresholds at the top of the range converge at once
 +    note("window 0 with every threshold at the top of the range");
@@ -495,116 +639,344 @@ diff -ruN a/tb/wre_engine_tb.sv b/tb/wre_engine_tb.sv
 +    stop_waiting_engine();
 +    apb_write(ADDR_UNCONVERGED, 32'hFFFF_FFFF);
 +    expect_unconverged(24'h0, "after a write of all ones");
++
++    // Every port set alone by some window and left clear by another
++    for (int k = 0; k < loop_code_bits; k++) begin
++      chosen = port_code(k);
++      note($sformatf("window %0d with the ports whose number plus one has bit %0d set", 2 + k, k));
++      for (int p = 0; p < loop_ports; p++)
++        values[p] = port_threshold(chosen, p);
++      unconverged_configure(1, values, 0);
++      src_allow = (3 + k) * WINDOW_WORDS;
++      start_engine();
++      wait_free_words((3 + k) * RESULT_WORDS, 20000.0);
++      exceeded = free_window_exceeded(2 + k);
++      if (exceeded != chosen)
++        fail($sformatf("ports %h exceeded in window %0d, expected the chosen %h", exceeded, 2 + k, chosen));
++      expect_unconverged(chosen, $sformatf("after window %0d", 2 + k));
++      stop_waiting_engine();
++      apb_write(ADDR_UNCONVERGED, {8'h0, chosen});
++      expect_unconverged(24'h0, $sformatf("after clearing the bits of window %0d", 2 + k));
++    end
 +  endtask
 +
-+  // A write that clears other bits, swept across the commit cycle at the fast
-+  // pclk, must keep every bit the commit sets. A train of reads in window 0
-+  // finds how far before the header a write acts in the commit cycle, and the
-+  // sweep must cover that span.
-+  localparam int SWEEP_WINDOWS = 9;
-+  localparam int SWEEP_SPAN    = 2048;
++  // At the fast pclk an access is carried out a fixed number of clk cycles
++  // after it is driven, so its distance in clk cycles from drive to the
++  // header of its window tells in which cycle around the commit it acted.
++  // Trains of reads in the first two windows of the run give a rough bracket.
++  // From the third window on, each window takes one access, placed by the
++  // spacing of the last two headers at a distance chosen from the results so
++  // far, and only these placed accesses are judged by their distance. The
++  // first window after a start offers its header at least one cycle later
++  // than the others, so the trains set no exact bound.
++  localparam int SWEEP_WINDOWS = 24;
++  localparam int FAR          = 1 << 30;
++
++  typedef enum int {PROBE_TRAIN, PROBE_READ, PROBE_READ_FLAGS, PROBE_WRITE, PROBE_WRITE_FLAGS} probe_t;
++
++  int          probe_window [$];
++  probe_t      probe_kind [$];
++  longint      probe_drive [$];
++  logic [31:0] probe_data [$];
++  int          commit_distance;
++
++  task automatic wait_free_header(input int window, input real limit_ns);
++    realtime deadline;
++    deadline = $realtime + limit_ns;
++    while (free_header_edge.size() <= window) begin
++      @(posedge clk);
++      if ($realtime > deadline)
++        fail($sformatf("no header of window %0d within %0.0f ns", window, limit_ns));
++    end
++  endtask
++
++  function automatic int probe_distance(input int i);
++    return int'(free_header_edge[probe_window[i]] - probe_drive[i]);
++  endfunction
++
++  // Whether a placed access of this kind acted this many cycles after the commit cycle
++  function automatic bit sweep_reached(input probe_t kind, input int cycle);
++    for (int i = 0; i < probe_window.size(); i++)
++      if (probe_kind[i] == kind && commit_distance - probe_distance(i) == cycle)
++        return 1;
++    return 0;
++  endfunction
++
++  function automatic string probe_text(input probe_t kind);
++    case (kind)
++      PROBE_READ_FLAGS:  return "FLAGS read";
++      PROBE_WRITE:       return "UNCONVERGED write of ones";
++      PROBE_WRITE_FLAGS: return "FLAGS write of bit 1";
++      default:           return "UNCONVERGED read";
++    endcase
++  endfunction
++
++  function automatic string cycle_text(input int cycle);
++    case (cycle)
++      -1: return "one cycle before the commit cycle";
++      0:  return "in the commit cycle";
++      1:  return "one cycle after the commit cycle";
++      default: return $sformatf("%0d cycles after the commit cycle", cycle);
++    endcase
++  endfunction
++
++  task automatic sweep_access(input int window, input probe_t kind);
++    logic [31:0] data;
++    case (kind)
++      PROBE_TRAIN, PROBE_READ: apb_read(ADDR_UNCONVERGED, data);
++      PROBE_READ_FLAGS: apb_read(ADDR_FLAGS, data);
++      PROBE_WRITE: begin
++        data = 32'hFFFF_FFFF;
++        apb_write(ADDR_UNCONVERGED, data);
++      end
++      default: begin
++        data = 32'h2;
++        apb_write(ADDR_FLAGS, data);
++      end
++    endcase
++    probe_window.push_back(window);
++    probe_kind.push_back(kind);
++    probe_drive.push_back(apb_drive_clk);
++    probe_data.push_back(data);
++  endtask
 +
 +  task automatic test_unconverged_clear();
 +    logic [26:0] values [PORTS];
 +    logic [31:0] data;
-+    logic [31:0] flags;
++    logic [23:0] first;
++    logic [23:0] exceeded;
++    logic [23:0] expected;
++    logic [23:0] held [SWEEP_WINDOWS + 1];
 +    logic [23:0] seen [SWEEP_WINDOWS + 1];
 +    bit          flagged [SWEEP_WINDOWS + 1];
-+    bit          covered [SWEEP_SPAN];
-+    longint      starts [$];
-+    longint      last_old;
-+    longint      first_new;
-+    longint      distance;
++    bit          flag_expected;
++    bit          changed;
++    probe_t      kind;
++    int          target;
++    int          distance;
++    int          cycle;
++    int          rough_low;
++    int          rough_high;
++    int          changed_max;
++    int          unchanged_min;
 +    int          low;
 +    int          high;
-+    logic [23:0] exceeded;
++    int          last;
++    bit          done;
++    longint      predicted;
 +    pclk_period = PCLK_SLOW_NS;
 +    begin_test(60.0e3);
-+    unconverged_setup(SWEEP_WINDOWS + 1);
++    unconverged_setup(SWEEP_WINDOWS + 2);
++    probe_window.delete();
++    probe_kind.delete();
++    probe_drive.delete();
++    probe_data.delete();
++    commit_distance = -1;
++
++    // Ports outside the sweep's set, for the writes to clear
++    note("window 0 sets ports outside the sweep's set");
++    for (int p = 0; p < loop_ports; p++)
++      values[p] = port_threshold(PORTS_FIRST, p);
++    unconverged_configure(1, values, 1);
++    src_allow = WINDOW_WORDS;
++    start_engine();
++    wait_free_words(RESULT_WORDS, 20000.0);
++    first = free_window_exceeded(0);
++    if (first != PORTS_FIRST)
++      fail($sformatf("ports %h exceeded in window 0, expected the chosen %h", first, PORTS_FIRST));
++    stop_waiting_engine();
++    expect_unconverged(first, "before the sweep");
++
++    // Back-to-back windows that all set the sweep's ports
++    note("back-to-back windows with the sweep's ports chosen, accesses placed around each commit");
 +    for (int p = 0; p < loop_ports; p++)
 +      values[p] = port_threshold(PORTS_SWEEP, p);
-+    unconverged_configure(1, values, 1);
-+    for (int d = 0; d < loop_span; d++)
-+      covered[d] = 0;
++    unconverged_configure(1, values, 0);
 +    pclk_period = PCLK_FAST_NS;
 +    src_allow = source_words.size();
 +    start_engine();
-+
-+    // Reads through window 0 until its header
-+    last_old = -1;
-+    first_new = -1;
-+    while (free_header_edge.size() < 1) begin
-+      apb_read(ADDR_UNCONVERGED, data);
-+      if (data == 0)
-+        last_old = apb_drive_clk;
-+      else if (first_new < 0)
-+        first_new = apb_drive_clk;
-+    end
-+    if (last_old < 0 || first_new < 0 || first_new < last_old)
-+      fail("the reads of window 0 did not see UNCONVERGED change once");
-+    low = int'(free_header_edge[0] - first_new);
-+    high = int'(free_header_edge[0] - last_old);
-+    note($sformatf("a write acts in the commit cycle when it starts %0d to %0d cycles before the header",
-+                   low + 1, high));
-+    apb_read(ADDR_UNCONVERGED, data);
-+    seen[0] = data[23:0];
-+    apb_read(ADDR_FLAGS, flags);
-+    flagged[0] = flags[1];
-+
-+    // One window per phase of the write train. Windows run back to back, so the
-+    // last header spacing gives the next header, and a train of writes without
-+    // gaps starts 48 to 59 cycles before it.
++    held[1] = first;
++    rough_low = -FAR;
++    rough_high = FAR;
++    changed_max = -FAR;
++    unchanged_min = FAR;
++    last = 0;
++    done = 0;
 +    for (int w = 1; w <= loop_windows; w++) begin
-+      apb_write(ADDR_FLAGS, 32'h3);
-+      apb_write(ADDR_UNCONVERGED, 32'hFFFF_FFFF);
-+      starts.delete();
-+      if (w >= 2) begin
-+        while (clk_edges < 2 * free_header_edge[w - 1] - free_header_edge[w - 2] - 48 - (w % 12)) begin
-+          apb_write(ADDR_UNCONVERGED, {8'hFF, ~PORTS_SWEEP});
-+          clk_wait(8);
++
++      // Choose the access from what is still missing
++      kind = PROBE_TRAIN;
++      target = 0;
++      if (w >= 3 && commit_distance < 0) begin
++        kind = PROBE_READ;
++        low = changed_max > -FAR ? changed_max : rough_low;
++        high = unchanged_min < FAR ? unchanged_min : rough_high;
++        if (high <= low) begin
++          if (changed_max > -FAR)
++            high = changed_max + 1;
++          else
++            low = unchanged_min - 1;
 +        end
-+        while (clk_edges < 2 * free_header_edge[w - 1] - free_header_edge[w - 2] - 48 - (w % 12))
++        if (high - low > 1)
++          target = (low + high) / 2;
++        else if (changed_max == -FAR)
++          target = low;
++        else
++          target = high;
++      end else if (w >= 3) begin
++        if (!sweep_reached(PROBE_READ_FLAGS, 0)) begin
++          kind = PROBE_READ_FLAGS;
++          target = commit_distance;
++        end else if (!sweep_reached(PROBE_READ_FLAGS, 1)) begin
++          kind = PROBE_READ_FLAGS;
++          target = commit_distance - 1;
++        end else if (!sweep_reached(PROBE_WRITE, 0)) begin
++          kind = PROBE_WRITE;
++          target = commit_distance;
++        end else if (!sweep_reached(PROBE_WRITE, -1)) begin
++          kind = PROBE_WRITE;
++          target = commit_distance + 1;
++        end else if (!sweep_reached(PROBE_WRITE, 1)) begin
++          kind = PROBE_WRITE;
++          target = commit_distance - 1;
++        end else if (!sweep_reached(PROBE_WRITE_FLAGS, 0)) begin
++          kind = PROBE_WRITE_FLAGS;
++          target = commit_distance;
++        end else
++          done = 1;
++      end
++      if (done)
++        break;
++
++      // Clear what the last commit set, keeping the ports outside the sweep's set
++      if (w >= 2) begin
++        apb_write(ADDR_FLAGS, 32'h3);
++        apb_write(ADDR_UNCONVERGED, {8'h0, PORTS_SWEEP});
++        held[w] = seen[w - 1] & ~PORTS_SWEEP;
++      end
++
++      // Trains of reads running on past the header, or one placed access
++      if (kind == PROBE_TRAIN) begin
++        while (free_header_edge.size() <= w)
++          sweep_access(w, kind);
++        sweep_access(w, kind);
++        sweep_access(w, kind);
++      end else begin
++        predicted = 2 * free_header_edge[w - 1] - free_header_edge[w - 2];
++        while (clk_edges < predicted - target - 1)
 +          @(posedge clk);
++        sweep_access(w, kind);
 +      end
-+      while (free_header_edge.size() < w + 1) begin
-+        apb_write(ADDR_UNCONVERGED, {8'hFF, ~PORTS_SWEEP});
-+        starts.push_back(apb_drive_clk);
-+        clk_wait(w / 12 + starts.size() % 2);
-+      end
-+      foreach (starts[i]) begin
-+        distance = free_header_edge[w] - starts[i];
-+        if (distance >= 0 && distance < SWEEP_SPAN)
-+          covered[distance] = 1;
-+      end
++      wait_free_header(w, 20000.0);
++      last = w;
 +      apb_read(ADDR_UNCONVERGED, data);
 +      seen[w] = data[23:0];
-+      apb_read(ADDR_FLAGS, flags);
-+      flagged[w] = flags[1];
++      apb_read(ADDR_FLAGS, data);
++      flagged[w] = data[1];
++      if (kind != PROBE_TRAIN)
++        note($sformatf("window %0d: %s driven %0d cycles before the header", w, probe_text(kind),
++                       probe_distance(probe_window.size() - 1)));
++
++      // Narrow the commit cycle down from the UNCONVERGED reads
++      for (int i = 0; i < probe_window.size(); i++) begin
++        if (probe_window[i] != w || !(probe_kind[i] inside {PROBE_TRAIN, PROBE_READ}))
++          continue;
++        distance = probe_distance(i);
++        changed = probe_data[i][23:0] != held[w];
++        if (probe_kind[i] == PROBE_TRAIN && changed && distance - 1 > rough_low)
++          rough_low = distance - 1;
++        if (probe_kind[i] == PROBE_TRAIN && !changed && distance + 1 < rough_high)
++          rough_high = distance + 1;
++        if (probe_kind[i] == PROBE_READ && changed && distance > changed_max)
++          changed_max = distance;
++        if (probe_kind[i] == PROBE_READ && !changed && distance < unchanged_min)
++          unchanged_min = distance;
++      end
++      if (kind == PROBE_TRAIN && (rough_low == -FAR || rough_high == FAR))
++        fail($sformatf("the reads of window %0d did not see UNCONVERGED change once", w));
++      if (changed_max >= unchanged_min)
++        fail($sformatf("UNCONVERGED read the commit's bits %0d cycles before the header but not %0d cycles before",
++                       changed_max, unchanged_min));
++      if (unchanged_min - changed_max == 1)
++        commit_distance = unchanged_min;
 +    end
++
++    // Every distance must have been reached
++    if (!done) begin
++      if (commit_distance < 0)
++        fail($sformatf("the sweep did not find the commit cycle in %0d windows", SWEEP_WINDOWS));
++      for (int c = 0; c <= 1; c++)
++        if (!sweep_reached(PROBE_READ_FLAGS, c))
++          fail($sformatf("the sweep has no FLAGS read %s", cycle_text(c)));
++      for (int c = -1; c <= 1; c++)
++        if (!sweep_reached(PROBE_WRITE, c))
++          fail($sformatf("the sweep has no UNCONVERGED write %s", cycle_text(c)));
++      fail("the sweep has no FLAGS write in the commit cycle");
++    end
++    note($sformatf("accesses driven %0d cycles before the header act in the commit cycle, %0d windows",
++                   commit_distance, last));
 +    pclk_period = PCLK_SLOW_NS;
 +    stop_waiting_engine();
 +
-+    // Every bit of every commit survived the writes
-+    wait_free_words(RESULT_WORDS * (SWEEP_WINDOWS + 1), 20000.0);
-+    for (int w = 0; w <= loop_windows; w++) begin
++    // Every commit of the run set the sweep's ports
++    apb_read(ADDR_WINDOWS, data);
++    wait_free_words(RESULT_WORDS * int'(data), 20000.0);
++    for (int w = 1; w <= last; w++) begin
 +      exceeded = free_window_exceeded(w);
-+      if (exceeded == 0)
-+        fail($sformatf("no chosen port exceeded in window %0d", w));
-+      if (seen[w] != exceeded)
-+        fail($sformatf("UNCONVERGED read %h after window %0d, whose commit set %h", seen[w], w, exceeded));
-+      if (!flagged[w])
-+        fail($sformatf("FLAGS bit 1 clear after window %0d committed not converged", w));
++      if (exceeded != PORTS_SWEEP)
++        fail($sformatf("ports %h exceeded in window %0d, expected the chosen %h", exceeded, w, PORTS_SWEEP));
 +    end
 +
-+    // Report the distances the sweep reached within the span that holds the commit cycle
-+    distance = 0;
-+    for (int d = low + 1; d <= high; d++)
-+      if (d >= 0 && d < SWEEP_SPAN && covered[d])
-+        distance++;
-+    note($sformatf("writes started at %0d of the %0d distances from %0d to %0d cycles before a header",
-+                   distance, high - low, low + 1, high));
-+    if (distance == 0)
-+      fail("no write of the sweep started where it could act in the commit cycle");
++    // Reads in and after the commit cycle, FLAGS[1] with the same edge as UNCONVERGED
++    for (int i = 0; i < probe_window.size(); i++) begin
++      cycle = commit_distance - probe_distance(i);
++      expected = cycle >= 1 ? held[probe_window[i]] | PORTS_SWEEP : held[probe_window[i]];
++      case (probe_kind[i])
++        PROBE_TRAIN: begin
++          if (probe_data[i][23:0] != held[probe_window[i]] && probe_data[i][23:0] != (held[probe_window[i]] | PORTS_SWEEP))
++            fail($sformatf("UNCONVERGED read %h in window %0d, neither before nor after its commit",
++                           probe_data[i], probe_window[i]));
++        end
++        PROBE_READ: begin
++          if (probe_data[i][23:0] != expected)
++            fail($sformatf("UNCONVERGED read %s returned %h, expected %h",
++                           cycle_text(cycle), probe_data[i], expected));
++        end
++        PROBE_READ_FLAGS: begin
++          if (probe_data[i][1] != (cycle >= 1))
++            fail($sformatf("FLAGS[1] read %0b %s of UNCONVERGED, so the two are not set at the same clk edge",
++                           probe_data[i][1], cycle_text(cycle)));
++        end
++        default: ;
++      endcase
++    end
++
++    // What each window left, from the kind and cycle of its access
++    for (int w = 1; w <= last; w++) begin
++      expected = held[w] | PORTS_SWEEP;
++      flag_expected = 1;
++      for (int i = 0; i < probe_window.size(); i++) begin
++        if (probe_window[i] != w)
++          continue;
++        cycle = commit_distance - probe_distance(i);
++        if (probe_kind[i] == PROBE_WRITE) begin
++          expected = cycle <= 0 ? PORTS_SWEEP : 24'h0;
++          if (cycle == 0 && (held[w] & ~PORTS_SWEEP) == 0)
++            fail("the write in the commit cycle found no bits to clear outside the commit's");
++        end
++        if (probe_kind[i] == PROBE_WRITE_FLAGS)
++          flag_expected = cycle <= 0;
++      end
++      if (seen[w] != expected)
++        fail($sformatf("UNCONVERGED read %h after window %0d, expected %h", seen[w], w, expected));
++      if (flagged[w] != flag_expected)
++        fail($sformatf("FLAGS[1] read %0b after window %0d, expected %0b", flagged[w], w, flag_expected));
++      for (int i = 0; i < probe_window.size(); i++)
++        if (probe_window[i] == w && probe_kind[i] inside {PROBE_WRITE, PROBE_WRITE_FLAGS})
++          note($sformatf("window %0d: %s %s left UNCONVERGED %h and FLAGS[1] %0b", w,
++                         probe_text(probe_kind[i]), cycle_text(commit_distance - probe_distance(i)),
++                         seen[w], flagged[w]));
++    end
 +  endtask
 +
 +  // A compute reset clears UNCONVERGED and refuses an access in the first
@@ -670,7 +1042,7 @@ diff -ruN a/tb/wre_engine_tb.sv b/tb/wre_engine_tb.sv
    // ---------------------------------------------------------------- main
  
    initial begin : main
-@@ -2266,6 +2744,7 @@
+@@ -2266,6 +2985,7 @@
      src_last_edge = 0;
      res_taken_total = 0;
      res_prev_valid = 0;
@@ -678,7 +1050,7 @@ diff -ruN a/tb/wre_engine_tb.sv b/tb/wre_engine_tb.sv
      src_next = 0;
      src_allow = 0;
      res_next = 0;
-@@ -2305,6 +2784,13 @@
+@@ -2305,6 +3025,13 @@
      operations_posted = 0;
      operations_done = 0;
      run_first_segment = 0;
@@ -687,12 +1059,12 @@ diff -ruN a/tb/wre_engine_tb.sv b/tb/wre_engine_tb.sv
 +    loop_steps = 32;
 +    loop_pair = 2;
 +    loop_words = RESULT_WORDS;
-+    loop_span = SWEEP_SPAN;
++    loop_code_bits = PORT_CODE_BITS;
 +    loop_windows = SWEEP_WINDOWS;
      fork
        run_clk();
        run_pclk();
-@@ -2339,6 +2825,9 @@
+@@ -2339,6 +3066,9 @@
          "margins":       test_margins();
          "stop":          test_stop();
          "coef_keep":     test_coef_keep();

@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import datetime
 import hashlib
+import json
 import os
 import re
 import shlex
@@ -16,7 +17,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RTL_PATCH = os.path.join(ROOT, "eco", "rtl.patch")
 TB_PATCH = os.path.join(ROOT, "eco", "tb.patch")
-ECO_README = os.path.join(ROOT, "eco", "README.rst")
+ECO_DESIGN = os.path.join(ROOT, "eco", "design.json")
 
 # What a copy needs to build and run the bench
 COPIED = ["rtl", "tb", "models", "tests/cells", "tests/cases"]
@@ -24,6 +25,13 @@ COPIED = ["rtl", "tb", "models", "tests/cells", "tests/cases"]
 # Mutants set aside as equivalent, by name, each with the reason that no
 # port can see it. A name that the draw no longer makes is reported.
 SET_ASIDE = {
+    "csr_target_stuck0_b1": "TARGET_UNCONVERGED is 4'hC, whose bit 1 is already 0, so the mutant is the design",
+    "window_seq_if_decide_go_invert": "the flags hold from the cycle before the decision until the next window's "
+                                      "iteration start, which comes 8 cycles after the commit report at the earliest, "
+                                      "so a copy taken in any cycle of that span names the same ports",
+    "window_seq_if_decide_go_stuck1": "the flags hold from the cycle before the decision until the next window's "
+                                      "iteration start, which comes 8 cycles after the commit report at the earliest, "
+                                      "so a copy taken in any cycle of that span names the same ports",
 }
 
 BUILD_TIMEOUT = 900
@@ -376,32 +384,25 @@ def prepare(folder, tb_folder=None):
     return patches
 
 
-# Runs of the bench: the ECO's plusargs where its notes give them, else tb/run.sh's
+# Runs of the bench: sign-off's plusargs in eco/design.json, named as in the
+# patched tb/run.sh where an entry there matches, else tb/run.sh's own
 def bench_runs(folder):
     with open(os.path.join(folder, "tb", "run.sh")) as stream:
         script = stream.read()
     period = re.search(r"^period_ns=(\S+)", script, re.M)
     period = period.group(1) if period else "0.9009"
-    runs = []
-    for path in (ECO_README, TB_PATCH):
-        if not os.path.exists(path):
-            continue
-        with open(path) as stream:
-            text = stream.read()
-        if path == TB_PATCH:
-            text = re.split(r"^(?:diff |--- )", text, maxsplit=1, flags=re.M)[0]
-        for line in text.split("\n"):
-            if "+test=" not in line:
-                continue
-            args = re.findall(r"\+[\w+=,.\-/]+", line.replace("`", " "))
-            if args and " ".join(args) not in [known for _name, known in runs]:
-                name = ",".join(arg.lstrip("+") for arg in args if not arg.startswith("+verilator"))
-                runs.append((name, " ".join(args)))
+    named = {args: name for name, args in re.findall(r'^\s*"(\w+)\|([^"]+)"', script, re.M)}
+    if os.path.exists(ECO_DESIGN):
+        with open(ECO_DESIGN) as stream:
+            plusargs = json.load(stream).get("bench", {}).get("plusargs", [])
+        runs = []
+        for args in plusargs:
+            name = named.get(args) or ",".join(arg.lstrip("+") for arg in args.split()
+                                               if not arg.startswith("+verilator"))
+            runs.append((name, args))
         if runs:
-            return runs, os.path.relpath(path, ROOT), period
-    for name, args in re.findall(r'^\s*"(\w+)\|([^"]+)"', script, re.M):
-        runs.append((name, args))
-    return runs, "tb/run.sh", period
+            return runs, os.path.relpath(ECO_DESIGN, ROOT), period
+    return [(name, args) for args, name in named.items()], "tb/run.sh", period
 
 
 def verilator_command(obj, extra=()):
