@@ -221,7 +221,9 @@ figure = "power_mw"
 max = 176.3
 
 # The change needs 309 cells of logic and 48 flops, replaces 125 cells and
-# reroutes 1,007 nets (run wre_engine_eco_r01); the bounds leave about 10%
+# reroutes 1,007 nets (run wre_engine_eco_r01); the bounds leave about 10%.
+# They guard against growth only; rtl and structure decide whether the
+# change is right.
 [[goal]]
 figure = "cells_added"
 max = 400
