@@ -64,12 +64,17 @@ Run wre_engine_eco_r01 (runs/wre_engine_eco_r01.rst) at commit af18505 found 123
 
 The slacks are those of the flow's ECO table (build/wre_engine_eco/functional/eco.csv). The ECO stage for timing found nothing to repair. The stage removes the whole wire of each of the 745 nets that the edits touch (11 of them clock leaves) and routes them again. Sign-off's ``nets_rerouted`` counts every net whose wires differ from release 1.1's, 1,007, and the goal bounds that count. The 262 between them are not broken down here, and the detailed router is known to rip up neighbouring wires where it needs their tracks.
 
-Open
-----
+Sign-off
+--------
 
-* The frozen testbench's workload run fails on the patched RTL, because it expects an access to 0x001C to end with an error. It is to be listed as a miss of this configuration once the configuration runs whole.
-* ``make eco-mutants`` and ``make eco-coverage`` ran only with the frozen bench as a stand-in (1 of 30 mutants caught), not yet with the patched bench.
-* The whole sign-off of ``signoff/wre_engine_eco.toml``, the hand-off views from the ECO'd top, the release and the scan and reset checks of the ECO'd netlist have not run. Of sign-off's checks, ``frozen``, ``structure``, ``rtl`` (the ECO'd netlist against the patched RTL, register by register) and ``slack`` pass on run wre_engine_eco_r01 (``signoff run --only frozen,structure,rtl,slack``): setup +77.1 ps at SS and hold +5.4 ps at FF in both modes, against +77.5 and +5.4 ps in release 1.1.
+Run wre_engine_eco_r02 (runs/wre_engine_eco_r02_signoff.rst) signed off the ECO'd top whole: SIGNOFF PASS with 30 checks, setup +77.1 ps at SS in ``func`` (+685.7 ps in ``shift``), hold +5.35 ps at FF in both modes, 110.93 mW at TT and 0 DRC violations, with 30 of 30 of sign-off's mutants caught. DRC passed on a second draw of windows too. On the same layout the project's own checks pass: the scan shift through all 99 chains and the four-state reset run (``make wre_engine_eco-gate``), the layout targets, flat timing (setup +55.3 ps, hold +5.7 ps), the drop split and the keep-out rating (``make wre_engine_eco-checks``), the routed equivalence (``make wre_engine_eco-routed-equiv``) and the hand-off checks (``make handoff-eco-check``).
+
+Release 1.1's testbench, run unchanged on the patched RTL by ``make eco-frozen-bench``, passes 4 of its 5 runs. Its workload run fails, because it expects an access to 0x001C to end with an error, and that miss is listed in signoff/pending as ``eco-frozen-bench.workload``. The target fails on a miss that is not listed, and on a listed run that passes.
+
+Where to look next:
+
+* The worst slew of the top is at a capture input fed from a convergence flag about 90 um away: 301.4 ps against the 320 ps limit at SS (``eco_304/A2``). The ECO stage repairs only violations, so the 24 flag nets are unbuffered.
+* flow/eco_patch.py reads the miter's verdicts by position, reuses routed nets by name, and drops a changed clock cone or a vanished sink without an error. None of these occurs in this build, and sign-off's ``rtl`` check would fail a register left unlike the RTL (doc/design_review.rst, Review of release 1.2's functional ECO).
 
 Testbench
 ---------
@@ -88,7 +93,9 @@ Testbench
    * - ``unconverged_reset``
      - ``presetn`` alone keeps the bits and a read in the first ``pclk`` cycle is served; ``rst_n`` clears them and an access in the first ``pclk`` cycle ends with ``apb_pslverr``
 
-Six broken copies of the register block were each caught (commit clears instead of sets, clear wins the whole register, no compute reset, two bits swapped, reads 0, cleared by ``presetn``). Not covered: a write of 1 to a bit in the cycle in which the commit sets that same bit, so a register in which the clear wins bit by bit passes; that the sweep reaches every distance from the commit (reported, not required); that a refused write after ``rst_n`` has no effect; and that ``FLAGS[1]`` and the register are set at the same ``clk`` edge. With the patch the five runs took 19.4 s together, one at a time, against about 17.0 s before, so sign-off's 40 s bound on the runs must be measured again.
+Six broken copies of the register block were each caught by the first version of these tests (commit clears instead of sets, clear wins the whole register, no compute reset, two bits swapped, reads 0, cleared by ``presetn``). The tests were then sharpened. ``unconverged`` gains five one-window runs in which every port is set alone in one window and left clear in another. ``unconverged_clear`` measures the commit cycle with placed reads, and then requires a ``FLAGS`` read in the commit cycle and one after it, ``UNCONVERGED`` writes of ones one cycle before, in and one cycle after the commit cycle, and a ``FLAGS`` write in the commit cycle, failing the run when any of them is missed. These catch a register in which the clear wins bit by bit, one in which the commit's cycle drops the write, and bits set one ``clk`` edge after ``FLAGS[1]``.
+
+Not covered: the placed accesses run at the fast ``pclk`` only; the runs that play case data check only whether ``UNCONVERGED`` is zero; and a refused write in the first ``pclk`` cycle after ``rst_n`` cannot show at the ports, since the register then reads 0. The five runs take 23.0 s together, one at a time, against sign-off's bound of 40 s.
 
 Mutants and coverage
 --------------------
@@ -97,4 +104,6 @@ Mutants and coverage
 
 ``make eco-coverage`` runs ``tests/eco_coverage.py``. It builds the patched bench with line and toggle coverage, runs every run, merges the results and writes ``build/eco_coverage/coverage.txt``, with the points on the lines that the patch adds counted apart.
 
-Both ran on 2026-12-24 with the frozen bench as a stand-in, on its control, saturate and reset-sweep runs: 1 of 30 mutants caught in 9.4 minutes, and in ``wre_csr`` 1 of the 4 added lines reached. A bench that runs the weakened check (it prints BENCH PASS without checking) left 3 of 3 mutants alive and the script exited 1, as it must.
+With the patched bench, ``make eco-mutants`` catches 27 of 30 mutants and sets 3 aside as equivalent, with their reasons in tests/eco_mutants.py: a constant bit that the mutant leaves as it is, and an inverted or always-true capture enable of the window sequencer's 24 capture flops. The flags that those flops copy hold from the cycle before the decision until the next window's iteration start, at least 8 cycles after the commit is reported, so any copy taken in that span names the same ports. A scratch copy of the RTL with those invariants asserted passed all five runs. ``make eco-coverage`` reaches every point on the added lines, and in the changed modules: ``wre_csr`` 73 of 73 lines, 70 of 70 branches and 95.2% of toggles, ``wre_window_seq`` 90 of 90 lines, 137 of 138 branches and 94.1% of toggles, and ``wre_conv_check`` 99.9% of toggles.
+
+Earlier, with the frozen bench as a stand-in, 1 of 30 mutants was caught. A bench that runs the weakened check (it prints BENCH PASS without checking) left 3 of 3 mutants alive and the script exited 1, as it must.
