@@ -198,3 +198,91 @@ Release 1.1 gates each memory's clock with its access enable (commit ccca231): t
      - sign-off ``equiv``, ``rtl``, ``gatesim``, ``mutants`` and ``coverage``; ``make gate``, ``make checks`` and the equivalence targets (runs/wre_power_r02_memory_gates.rst)
 
 The cases that held: every gate enable comes from registers or shallow logic on them, and meets setup by +235 ps and hold by +107 ps or more. The gates have no reset term, so a compute reset leaves the coupling and window-start memories as the interface specifies, and in the four-state runs the last unknown enable was inside the reset. A gated edge is, to the model, the same as an ungated edge with the enable low, so the cycle counts do not change (step 39, iteration 1,286 and decision 7 cycles in the testbench). In a read of the entry being written, the tile keeps the read enable low, so the read clock is gated in exactly the cycle in which the model would return an unknown word. With ``scan_en`` high both gates are open. The flow sized the gates and buffered their outputs, so the memory clock pins see 22 to 30 ps of transition at SS.
+
+Review of release 1.2's functional ECO
+--------------------------------------
+
+Release 1.2 adds ``UNCONVERGED`` (0x001C) to release 1.1's routed top by a functional ECO (eco/README.rst). The change was reviewed by a reader who had no part in it. The reader read the register's specification in doc/interface.rst, the RTL freeze in doc/plan.rst, eco/rtl.patch against the five RTL files that it touches, eco/tb.patch, eco/eco.mk, eco/design.json, flow/eco_patch.py, flow/eco_functional.tcl, flow/eco.tcl, the top's scan stitching, signoff/wre_engine_eco.toml, run wre_engine_eco_r01 and the register part of the reference model. Read-only scripts compared the patch script's edits with the ECO'd DEF and netlist, and read the ECO stage's logs and the sign-off reports of that time. The review simulated, synthesized and proved nothing again. The cases below are the faults and risks found, then the cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - No test committed a window after more than one iteration with a known set of exceeding ports, and the workload runs only asked whether the register is nonzero. A register that ORs the flags of every iteration, or is also loaded at a restore, passed the whole testbench.
+     - serious
+     - ``unconverged`` reruns window 0 of the short case at ``LIMIT`` 2 twice: once with thresholds under which the window converges in its second iteration after a restore, which must set nothing, and once with thresholds under which other ports exceed in the first iteration than in the second, which must set exactly the second's (port 4). A capture that ORs every iteration's flags, and one also loaded at a restore, each fail the control run. Exact bits after windows of three or more iterations are still not checked.
+     - sign-off ``bench`` and ``mutants``; ``make eco-mutants`` (27 of 30 caught, 3 set aside as equivalent)
+   * - Two rules were not tested: a set wins over a write of 1 to the same bit in the commit cycle, and ``FLAGS[1]`` and ``UNCONVERGED`` are set at the same ``clk`` edge. The clearing writes never wrote 1 to a bit that the commit set.
+     - minor
+     - ``unconverged_clear`` measures the commit cycle and requires writes of ones one cycle before, in and after it, ``FLAGS`` reads in it and one after it, and a ``FLAGS`` write in it. A register in which the clear wins bit by bit, one in which the commit drops the write, and bits set one edge after ``FLAGS[1]`` each fail the control run.
+     - sign-off ``bench``; eco/README.rst, Testbench
+   * - Most of sign-off had not run on the ECO'd layout (run wre_engine_eco_r01): only ``frozen``, ``structure``, ``rtl`` and ``slack``. ``rtl`` compares with ``scan_en`` at 0 and leaves the scan outputs out, so nothing had checked the 48 stitched flops.
+     - serious
+     - The whole sign-off, the gate-level scan shift and four-state reset runs of the ECO'd netlist, the routed equivalence, flat timing and a second DRC draw were run on that layout.
+     - run wre_engine_eco_r02 (SIGNOFF PASS, 30 checks, mutants 30 of 30), ``make wre_engine_eco-gate`` (SCAN PASS through all 99 chains, X CHECK PASS), ``make wre_engine_eco-routed-equiv``, DRC with ``--seed 2``
+   * - The patch script reads the miter's verdicts by output position, and ABC renames the outputs. The order holds in r01, but a reordering in another build would mark a changed register as proved and leave its old logic in place.
+     - minor
+     - Not changed. A register left with its old logic differs from the patched RTL, which sign-off's ``rtl`` check compares register by register on every build of the ECO.
+     - sign-off ``rtl`` and ``equiv`` (pass in r02); sentinel outputs in the miter are open
+   * - Reused nets are found by name in the routed netlist, with no check that the routed net still has the synthesized function. 336 of the 26,971 kept names are driven by another cell there, some of them restructured gates. None is used by r01's edits.
+     - minor
+     - Not changed, for the same reason as above.
+     - sign-off ``rtl`` and ``equiv`` (pass in r02)
+   * - A changed clock cone, a sink that the new netlist no longer has, and the script's ``--only`` filter drop a change without an error. None occurs in r01, and the make target passes no ``--only``.
+     - minor
+     - Open in flow/eco_patch.py. A dropped change would leave a register unlike the RTL.
+     - sign-off ``rtl`` (passes in r02)
+   * - Undriven nets become miter inputs named by the net, so an undriven net in each netlist with the same generated name would be assumed equal. Neither netlist has an undriven net.
+     - note
+     - Open in flow/eco_patch.py.
+     - sign-off ``structure`` (no undriven net in r02)
+   * - A new flop takes the clock leaf of the nearest ungated flop with no bound on the leaf's load. ``clknet_leaf_102_clk`` grows from 35 to 50 sinks, and the worst clock slew of the top moves there.
+     - minor
+     - Kept, because the clock checks pass with room: worst clock slew 31.8 ps against 60 ps, port skew within its bound.
+     - sign-off ``clocks`` and ``slack`` (r02)
+   * - The 24 capture muxes stand beside the sequencer, about 90 um from the convergence check's flags, and read them from single-strength flop outputs. ``eco_304/A2`` has the worst slew of the top.
+     - minor
+     - Kept, because it meets its limit: 301.4 ps against 320 ps at SS. The margin is thin and is listed in eco/README.rst.
+     - sign-off ``electrical`` (r02)
+   * - New flops go ahead of the nearest chain flop with no regard to chain length, so the top's longest chain grows from 472 to 486, and the ``pclk`` chain is left out by its index rather than by its clock.
+     - note
+     - Kept, because every chain stays within 500 flops and chain 0 holds only ``pclk`` flops. The changed lengths and polarities are in doc/integration.rst, Release 1.2.
+     - layout check (``make wre_engine_eco-targets``), ``make wre_engine_eco-gate``
+   * - A sign-off report under build/ named r01's layout as its input but had run on the build before it, because the ECO was rebuilt while that run went on.
+     - minor
+     - The stale report was removed, and the whole sign-off was run on r01's layout with nothing rebuilt during it.
+     - run wre_engine_eco_r02
+   * - doc/interface.rst said that the register clears at the first ``clk`` edge with ``rst_n`` low. The register block is reset two pipe stages behind the synchronizer, so it clears by the third edge, and a commit in the first two can still set bits.
+     - minor
+     - doc/interface.rst now states the third edge, as for every register of the compute domain.
+     - doc/interface.rst, Ports behind a commit that was not converged
+   * - The reason given for the 24 capture flops does not hold: by the step timer's schedule the flags are still intact 8 cycles after the register takes them.
+     - note
+     - doc/plan.rst and eco/README.rst now state that the flops keep the register independent of the launch schedule. The comment in eco/rtl.patch still gives the old reason, because a change there would resynthesize and rebuild the ECO.
+     - doc/plan.rst, RTL freeze
+   * - The documents did not match the ECO'd top: doc/integration.rst gave 471 or 472 flops for every top chain, eco/README.rst gave 474 where chain 10 has 473, and called +77.1 ps the setup of both modes.
+     - minor
+     - doc/integration.rst has a Release 1.2 section with the chain lengths and the chains whose polarity inverts, and eco/README.rst gives the figures of r02 by mode.
+     - ``make wre_engine_eco-gate`` (chain lengths and parity)
+   * - The ECO stage routes 745 nets, while the goal and the documents use sign-off's 1,007, and the stage removes whole wires of touched nets, 11 clock leaves among them. The router reported a closed wire ring on one net.
+     - note
+     - eco/README.rst states both counts and which one the goal bounds.
+     - sign-off ``routing``, ``drc`` on two draws and ``lvs`` (r02)
+   * - The goals bound the cells added, cells removed and nets rerouted from above only, so a faulty build passed them as well.
+     - note
+     - Kept as a guard against growth. The configuration now says that ``rtl`` and ``structure`` decide whether the change is right.
+     - sign-off ``goals``, ``rtl``, ``structure``
+   * - eco/design.json named release 1.1's flow configuration, whose sources are rtl/.
+     - note
+     - It names flow/wre_engine_eco/config.mk.
+     - sign-off ``design``
+   * - Two rules were stated twice in doc/interface.rst, and doc/plan.rst gave no reason for changing the frozen design.
+     - note
+     - Each rule is stated once, and doc/plan.rst names the request behind the register.
+     - none needed
+
+The cases that held, by reading the RTL: the new target is neither read-only, configuration nor memory, so accesses are served while the engine runs and refused only in reset, and 0x0020 is refused. A set wins over a clear bit by bit, a read in the commit cycle returns the old value, and ``FLAGS[1]`` and ``UNCONVERGED`` take the same event at one edge. Bits [31:24] read 0, writes to ``FLAGS`` and ``UNCONVERGED`` have targets of their own, the register is reset by the compute reset alone, and the capture flops, which have no reset, are read only through a reset event. No clock-domain crossing is added, since the new read data leaves through the existing qualified crossing. By the build outputs: all 48 new flops are on ``clk`` leaves and on a scan enable net of the top, none is in chain 0 or ends a chain, all 357 new cells are placed with a largest legalization move of 4.9 um, and no start cell moved.
