@@ -65,3 +65,4 @@ wre_engine_eco_flat_5037add,2026-12-24,wre_engine_eco,signoff,55.3,0,5.69,,,,,,f
 wre_tile_release_5037add,2026-12-24,wre_tile,signoff,71.9,0,6.6,0,0,2372.7,,7.264,signoff run --release at 5037add on the unchanged tile (43bf16df): SIGNOFF PASS 29 checks
 wre_ci_5037add,2026-12-24,all,signoff,,,,0,,,,,landing checks (make ci) in a fresh clone of 5037add with an empty HOME and an emptied build folder: 16 passed 0 failed in 29 minutes; routed DEFs 43bf16df 6d67a765 and 23ebb261
 wre_engine_eco_release_f041ee5,2026-12-24,wre_engine_eco,signoff,77.1,0,5.35,0,0,6656.8,49409,110.93,signoff run --release at f041ee5 on the ECO'd top (23ebb261): SIGNOFF PASS 33 checks incl. frozen levels goals rebuilt faults record; bench runs 38.4 s in sign-off (bound 40 s)
+wre_engine_eco_release_961bf09,2026-12-24,wre_engine_eco,signoff,77.1,0,5.35,0,0,6656.8,49409,110.93,signoff run --release at 961bf09 with the final testbench patch on the ECO'd top (23ebb261): SIGNOFF PASS 33 checks incl. frozen levels goals rebuilt faults record; mutants 30 of 30; bench runs 30.4 s (bound 40 s)
