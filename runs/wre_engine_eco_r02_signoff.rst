@@ -71,4 +71,13 @@ Later runs on the same layout, at commit 5037add:
 * DRC on a second draw of windows (``signoff run --only drc --seed 2``): PASS, 0 violations in another 191 of the 952 windows, with the 14 rules that stock blocks break left out as in the first draw.
 * Flat timing of the ECO'd top with every tile's routed netlist (``make wre_engine_eco-flat-timing``, with the report of this run): setup +55.3 ps at SS and hold +5.7 ps at FF, against +54.6 and +5.7 ps in release 1.1. The drop split gives 0.880% on ``VDD`` and 0.838% on ``VSS``, and the keep-out rates 96.4% with sign-off's power and 96.5% with the memories at their specified power, as in release 1.1.
 
-``signoff run --release`` of the ECO configuration waits for the testbench changes that followed this run.
+``signoff run --release`` of the ECO configuration, now with the [[rebuilt]] views of release 1.2 and three planted hand-off faults, passed at f041ee5 and again at 961bf09 with the final testbench patch (two-iteration windows added to the ``unconverged`` test)::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  bench        9 of 9 items passed, 238 s
+   PASS  mutants      2 of 2 items passed, 1596 s
+   PASS  faults       3 of 3 items passed, 16 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS wre_engine_eco: 33 passed; not applicable: antenna
+
+The bench's five runs took 30.4 s in that run, against the 40 s bound; in the first release run, under heavier load, they took 38.4 s.
