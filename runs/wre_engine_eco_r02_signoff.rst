@@ -1,5 +1,5 @@
 wre_engine_eco_r02: whole sign-off of the ECO'd top
-==================================================
+===================================================
 
 Commit 52a55fd, on the ECO'd top of run wre_engine_eco_r01 (final.def sha256 23ebb261), with the patched testbench of eco/tb.patch at 9991461. ``signoff run signoff/wre_engine_eco.toml --record -j 8`` ended in SIGNOFF PASS with 30 checks. The configuration did not yet list the hand-off views (``rebuilt``) or the hand-off faults, which landed later with the views, so those two were not applicable in this run::
 
