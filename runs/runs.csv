@@ -66,4 +66,4 @@ wre_tile_release_5037add,2026-12-24,wre_tile,signoff,71.9,0,6.6,0,0,2372.7,,7.26
 wre_ci_5037add,2026-12-24,all,signoff,,,,0,,,,,landing checks (make ci) in a fresh clone of 5037add with an empty HOME and an emptied build folder: 16 passed 0 failed in 29 minutes; routed DEFs 43bf16df 6d67a765 and 23ebb261
 wre_engine_eco_release_f041ee5,2026-12-24,wre_engine_eco,signoff,77.1,0,5.35,0,0,6656.8,49409,110.93,signoff run --release at f041ee5 on the ECO'd top (23ebb261): SIGNOFF PASS 33 checks incl. frozen levels goals rebuilt faults record; bench runs 38.4 s in sign-off (bound 40 s)
 wre_engine_eco_release_961bf09,2026-12-24,wre_engine_eco,signoff,77.1,0,5.35,0,0,6656.8,49409,110.93,signoff run --release at 961bf09 with the final testbench patch on the ECO'd top (23ebb261): SIGNOFF PASS 33 checks incl. frozen levels goals rebuilt faults record; mutants 30 of 30; bench runs 30.4 s (bound 40 s)
-wre_signoff_d53ab66,2026-12-24,all,signoff,,,,,,,,,make signoff in the fresh-clone build at d53ab66: build and both hand-off builds pass; whole sign-off SIGNOFF PASS tile 28 checks (687 s) and top 31 (2149 s) and ECO top 32 (2779 s); the later steps were still running at landing; the same 12 check and fault steps passed separately in the development build
+wre_signoff_d53ab66,2026-12-24,all,signoff,,,,,,,,,make signoff in the fresh-clone build at d53ab66: build and both hand-off builds pass; whole sign-off SIGNOFF PASS tile 28 checks (687 s) and top 31 (2149 s) and ECO top 32 (2779 s); hand-off checks of both releases and the pin comparison pass (9 of 9 steps); the project checks and fault runs were still running when recorded; the same 12 check and fault steps passed separately in the development build
