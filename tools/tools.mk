@@ -9,7 +9,7 @@ TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version; $(PNR_EXE) --version)
 
 # Synthesize a level, or print its settings: $(call synthesize,LEVEL,TARGETS)
 synthesize = $(MAKE) --no-print-directory -f tools/synth.mk \
-  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) \
+  DESIGN_CONFIG=$(abspath flow/$(1)$(GRADE_SUFFIX)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) \
   SYNTH_EXE=$(SYNTH_EXE) SYNTH_THREADS=$(THREADS) $(2)
 
 # Run stages of the flow on a level: $(call flow,LEVEL,TARGETS)
@@ -18,7 +18,7 @@ flow = $(call flow_at,$(1),$(abspath $(BUILD)/$(1)),$(2))
 # Run stages of the flow on a level in another folder, such as a scratch
 # copy: $(call flow_at,LEVEL,FOLDER,TARGETS)
 flow_at = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(2) \
+  DESIGN_CONFIG=$(abspath flow/$(1)$(GRADE_SUFFIX)/config.mk) WORK_HOME=$(2) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(3)
 
 # Run a script in the router's shell: $(call pnr_script,SCRIPT)
