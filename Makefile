@@ -6,6 +6,15 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS := 8
+
+# Speed grade: empty for the 1.11 GHz releases, g1250 for 1.25 GHz, which
+# builds in a folder of its own with the grade's constraints and configurations
+GRADE :=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+ifneq ($(GRADE),)
+BUILD := build/$(GRADE)
+endif
+export GRADE
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -25,7 +34,8 @@ FLOORPLAN_SETTINGS := SDC_FILE FLOORPLAN_ARGS SLOW_LIB_FILES FAST_LIB_FILES DONT
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAPCELL_TCL TAP_CELL_NAME PDN_TCL POST_FLOORPLAN_TCL
 PLACE_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS PLACE_DENSITY GPL_TIMING_DRIVEN \
   GPL_ROUTABILITY_DRIVEN IO_PLACER_H IO_PLACER_V PRE_GLOBAL_PLACE_SKIP_IO_TCL \
-  POST_GLOBAL_PLACE_SKIP_IO_TCL PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
+  POST_GLOBAL_PLACE_SKIP_IO_TCL PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL \
+  POST_RESIZE_TCL SCAN_STITCH_TCL LONG_NET_LAYERS
 
 # A stage key holds the hashes of a stage's files and of every file that its
 # settings name, the values of those settings and the tool versions. It is
@@ -69,7 +79,7 @@ $$($(1)_DIR)/floorplan.def: $$($(1)_DIR)/floorplan.key
 	$$(call open_python,flow/floorplan.py --level $(1) --netlist $$($(1)_DIR)/synth.v \
 	  --out $$($(1)_DIR)/floorplan $$$$($$(call flow,$(1),print-FLOORPLAN_ARGS) | cut -d: -f2-))
 	cp $$($(1)_DIR)/synth.v $$($(1)_RESULTS)/1_2_yosys.v
-	cp constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	cp constraints/$(1)$(GRADE_SUFFIX).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$(call flow,$(1),do-1_synth do-floorplan)
 	ODB_FILE=$$(abspath $$($(1)_RESULTS)/2_floorplan.odb) DEF_FILE=$$(abspath $$@) \
 	  $$(call pnr_script,$(FLOW_HOME)/scripts/write_def.tcl)

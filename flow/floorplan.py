@@ -38,6 +38,8 @@ def parse_arguments():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="keep this outline in um in place of sizing one for the utilization")
     parser.add_argument("--aspect", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--macro-halo", type=float, required=True)
@@ -143,6 +145,13 @@ def main():
     core_height = (math.sqrt(grow**2 + 4 * args.aspect * core_area) - grow) / (2 * args.aspect)
     core_height = snap_up(core_height, row_height)
     core_width = snap_up(args.aspect * (core_height + 2 * margin) - 2 * margin, site_width)
+
+    # Keep a given outline, such as an earlier release's, for a drop-in
+    if args.die:
+        core_width = round(args.die[0] - 2 * margin, 3)
+        core_height = round(args.die[1] - 2 * margin, 3)
+        if core_width * core_height - macro_area < cell_area:
+            sys.exit(f"floorplan: {cell_area:.1f} um2 of cells exceed the outline {args.die}")
     die_width = core_width + 2 * margin
     die_height = core_height + 2 * margin
     core = (margin, margin, margin + core_width, margin + core_height)

@@ -13,7 +13,7 @@ wre_tile-views: $(addprefix $(wre_tile_VIEWS)/,wre_tile.lef wre_tile_ss.lib wre_
 
 # Write one corner in a session of its own: $(call tile_views,LIBRARY SETTING,LIBERTY,MORE VARIABLES).
 # With both corners loaded, the fast model would get the slow clock-to-output.
-tile_views = VIEWS_DB=$(wre_tile_VIEWS_DB) VIEWS_SPEF=$(wre_tile_VIEWS_SPEF) VIEWS_SDC=constraints/wre_tile.sdc \
+tile_views = VIEWS_DB=$(wre_tile_VIEWS_DB) VIEWS_SPEF=$(wre_tile_VIEWS_SPEF) VIEWS_SDC=constraints/wre_tile$(GRADE_SUFFIX).sdc \
   PLATFORM_DIR=$$($(call flow,wre_tile,print-PLATFORM_DIR) | cut -d' ' -f2-) \
   VIEWS_LIBS="$$($(call flow,wre_tile,print-$(1)) | cut -d' ' -f2-)" VIEWS_LIBERTY=$(2) $(3) \
   $(call pnr_script,flow/views.tcl)

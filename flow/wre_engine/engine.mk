@@ -2,7 +2,15 @@
 
 wre_engine_DIR := $(BUILD)/wre_engine
 wre_engine_RESULTS := $(wre_engine_DIR)/results/asap7/wre_engine/base
-wre_engine_SDC := constraints/wre_engine.func.sdc
+wre_engine_SDC := constraints/wre_engine$(GRADE_SUFFIX).func.sdc
+
+# RTL, or at a speed grade the patched copies of release 1.2
+wre_engine_RTL := $(shell cat flow/wre_engine/rtl.f)
+wre_engine_RTL_READY :=
+ifneq ($(GRADE),)
+wre_engine_RTL := $(addprefix $(BUILD)/eco/src/,$(wre_engine_RTL))
+wre_engine_RTL_READY := $(BUILD)/eco/src/applied
+endif
 
 # Views of the hardened tile, written by the tile's own run in the same build
 export TILE_VIEWS := $(abspath $(BUILD)/wre_tile/views)
@@ -15,8 +23,8 @@ wre_engine-place: $(wre_engine_DIR)/placed.def
 wre_engine-picture: doc/images/wre_engine_placed.png
 
 # Synthesis, with the tile as a macro
-$(wre_engine_DIR)/synth.key: $(wre_engine_TILE_VIEWS) FORCE
-	$(call refresh_key,$(shell cat flow/wre_engine/rtl.f) $(wre_engine_SDC) $(wre_engine_TILE_VIEWS) \
+$(wre_engine_DIR)/synth.key: $(wre_engine_TILE_VIEWS) $(wre_engine_RTL_READY) FORCE
+	$(call refresh_key,$(wre_engine_RTL) $(wre_engine_SDC) $(wre_engine_TILE_VIEWS) \
 	  tools/synth.tcl, $(call synthesize,wre_engine,$(addprefix print-,$(SYNTH_SETTINGS))))
 
 $(wre_engine_DIR)/synth.v: $(wre_engine_DIR)/synth.key
