@@ -175,7 +175,7 @@ Release 1.1 gates each memory's clock with its access enable (commit ccca231): t
    * - The documents still described the old clock structure, in which the memories' clock pins hang on buffers beside a leaf, and gave release 1.0's power, drop and keep-out figures.
      - moderate
      - doc/plan.rst (Clocks and resets, Power, RTL freeze), doc/integration.rst (Memory power, Results) and the README now describe the gates and give the figures of release 1.1.
-     - sign-off runs of release 1.1 named in the README's targets table
+     - sign-off runs of release 1.1 named in its targets table (doc/releases.rst, Release 1.1)
    * - The memory clocks arrive early rather than one gate late. The tree builder places each gate high in the tree, so that the tile's read clock lands at 124 ps and its write clock at 143 ps at SS, against 138 to 186 ps at the flip-flops, and nothing in the flow holds where a memory clock lands.
      - minor
      - Kept, because every path meets with it: hold into the memories is +18 ps at FF, and the worst setup through a memory is +128 ps at SS. Listed in the README as a limit of the flow.
