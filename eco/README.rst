@@ -74,7 +74,7 @@ Release 1.1's testbench, run unchanged on the patched RTL by ``make eco-frozen-b
 Where to look next:
 
 * The worst slew of the top is at a capture input fed from a convergence flag about 90 um away: 301.4 ps against the 320 ps limit at SS (``eco_304/A2``). The ECO stage repairs only violations, so the 24 flag nets are unbuffered.
-* flow/eco_patch.py reads the miter's verdicts by position, reuses routed nets by name, and drops a changed clock cone or a vanished sink without an error. None of these occurs in this build, and sign-off's ``rtl`` check would fail a register left unlike the RTL (doc/design_review.rst, Review of release 1.2's functional ECO).
+* flow/eco_patch.py builds the miter itself, so that ABC keeps the output names, and reads each verdict by the name of its sink. The script stops with its own message on a verdict that is missing, repeated, extra, unnamed or unparsed, on a reused net whose routed driver is not the synthesized cell or has another function, on a new flop whose clock leaf does not lead back to ``clk`` through buffers, on a changed clock cone of a kept register, and on a sink that is gone, unconnected or unplaced in the routed top or left out of the edits. ``make eco-patch-checks`` plants eleven of these faults in copies of the built inputs, each of which must stop the script with its message. The unplanted run and one with two verdicts swapped in the miter's output list must both give this patch byte for byte. A reused net is checked at its driver only, by instance name and cell function. 138 of the 27,175 nets that the script could reuse by name are driven by restructured logic in the routed top, and the script stops rather than prove such a net. None of them is used by this patch.
 
 Testbench
 ---------

@@ -6,10 +6,11 @@ import hashlib
 import json
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 BOUNDARY = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|ASYNC)|^fakeram|^fakeregfile|^wre_tile$")
 TIE = re.compile(r"^TIE(HI|LO)")
+BUFFER = re.compile(r"^(BUF|HB\d)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(\s*(.*?)\);", re.S)
 PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(?:\{([^}]*)\}|(\\\S+\s|[^()\s{}]*))\s*\)")
 
@@ -207,7 +208,6 @@ def proved_unchanged(old, new, old_sinks, new_sinks, candidates, functions, work
 
     sinks = sorted(candidates)
     outputs = {sink: f"o{index:06d}" for index, sink in enumerate(sinks)}
-    files = []
     leaves_all = set()
     bodies = []
     for side, netlist in (("old", old), ("new", new)):
@@ -246,7 +246,7 @@ def proved_unchanged(old, new, old_sinks, new_sinks, candidates, functions, work
                 lines.append(".names " + " ".join(net_name(n) for _, n in inputs) + " " + net_name(net))
                 lines.extend(tables[(master, pin, order)])
         for sink, net in zip(sinks, nets):
-            lines.append(f".names {net_name(net)} {outputs[sink]}")
+            lines.append(f".names {net_name(net)} {side}_{outputs[sink]}")
             lines.append("1 1")
         bodies.append(lines)
     tie_lines = []
@@ -255,35 +255,130 @@ def proved_unchanged(old, new, old_sinks, new_sinks, candidates, functions, work
             tie_lines.append(f".names {ident(label)}")
             if label == "T:TIEHI":
                 tie_lines.append("1")
+
+    # Build the miter here, one XOR a sink, because ABC's miter command
+    # renames the outputs and each verdict must be read by its sink's name
     inputs = " ".join(ident(l) for l in sorted(leaves_all) if not l.startswith("T:"))
-    for side, lines in zip(("old", "new"), bodies):
-        path = os.path.join(work, f"{side}.blif")
-        with open(path, "w") as out:
-            out.write(f".model cones\n.inputs {inputs}\n.outputs {' '.join(outputs[s] for s in sinks)}\n")
-            out.write("\n".join(tie_lines + lines) + "\n.end\n")
-        files.append(path)
+    source = os.path.join(work, "cones.blif")
+    with open(source, "w") as out:
+        out.write(f".model cones\n.inputs {inputs}\n.outputs {' '.join(outputs[s] for s in sinks)}\n")
+        out.write("\n".join(tie_lines + bodies[0] + bodies[1]) + "\n")
+        for sink in sinks:
+            out.write(f".names old_{outputs[sink]} new_{outputs[sink]} {outputs[sink]}\n01 1\n10 1\n")
+        out.write(".end\n")
     result = os.path.join(work, "miter.blif")
-    script = f"miter -m {files[0]} {files[1]}; fraig -C 100000; write_blif {result}"
+    script = f"read_blif {source}; strash; fraig -C 100000; write_blif {result}"
     run = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True)
     with open(os.path.join(work, "miter.log"), "w") as log:
         log.write(run.stdout + run.stderr)
     if run.returncode != 0 or not os.path.exists(result):
         raise SystemExit("eco patch: the miter did not run, see miter.log")
-    text = open(result).read()
-    outputs_line = re.search(r"^\.outputs (.*?)$", text.replace("\\\n", " "), re.M).group(1).split()
-    constant_zero = set()
-    for block in text.split(".names")[1:]:
-        rows = block.strip().splitlines()
-        signals = rows[0].split()
-        if len(signals) == 1 and all(row.strip() == "0" for row in rows[1:]):
-            constant_zero.add(signals[0])
-    if len(outputs_line) != len(sinks):
-        raise SystemExit(f"eco patch: the miter has {len(outputs_line)} outputs for {len(sinks)} sinks")
-    return {sink for sink, name in zip(sinks, outputs_line) if name in constant_zero}
+    verdicts = read_verdicts(open(result).read(), {name: sink for sink, name in outputs.items()})
+    return {sink for sink, equal in verdicts.items() if equal}
+
+
+def read_verdicts(text, sinks):
+    """Verdict of each miter output, found by its name: true where it is constant 0"""
+    text = text.replace("\\\n", " ")
+    declared = re.search(r"^\.outputs\s(.*)$", text, re.M)
+    if not declared:
+        raise SystemExit("eco patch: miter verdicts unparsed, the result has no .outputs line")
+    names = declared.group(1).split()
+
+    # Every compared sink once, and nothing else
+    repeated = sorted(name for name, count in Counter(names).items() if count > 1)
+    if repeated:
+        raise SystemExit(f"eco patch: miter verdict repeated for {repeated[0]} ({len(repeated)} repeated)")
+    unknown = [name for name in names if name not in sinks]
+    if unknown:
+        raise SystemExit(f"eco patch: miter verdict {unknown[0]} names no compared sink, so it is extra or "
+                         f"unnamed ({len(unknown)} such)")
+    listed = set(names)
+    missing = [name for name in sinks if name not in listed]
+    if missing:
+        sink = sinks[missing[0]]
+        raise SystemExit(f"eco patch: miter verdict missing for {sink[0]}/{sink[1]} ({missing[0]}), "
+                         f"{len(missing)} missing")
+
+    # Covers of the result
+    covers = {}
+    signals = None
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == ".names":
+            signals = words[1:]
+            if not signals or signals[-1] in covers:
+                raise SystemExit(f"eco patch: miter verdict unparsed at line {number} of the result")
+            covers[signals[-1]] = (len(signals) - 1, [])
+            continue
+        if words[0].startswith("."):
+            signals = None
+            continue
+        width = len(signals) - 1 if signals else -1
+        row = "".join(words)
+        if width < 0 or len(row) != width + 1 or not re.fullmatch(r"[01-]*[01]", row):
+            raise SystemExit(f"eco patch: miter verdict unparsed at line {number} of the result")
+        covers[signals[-1]][1].append(row)
+
+    verdicts = {}
+    for name, sink in sinks.items():
+        if name not in covers:
+            raise SystemExit(f"eco patch: miter verdict unparsed, the result gives no function for {name} "
+                             f"({sink[0]}/{sink[1]})")
+        width, rows = covers[name]
+        verdicts[sink] = width == 0 and all(row == "0" for row in rows)
+    return verdicts
 
 
 def key(signature):
     return signature[-1] if signature[0] == "hash" else repr(signature)
+
+
+def source_of(netlist, net):
+    """Driver of a net behind any buffers: a cell and pin, a port, or None where undriven"""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if net in netlist.inputs:
+            return ("port", net)
+        if net not in netlist.driver:
+            return None
+        cell, pin = netlist.driver[net]
+        inputs = netlist.input_pins(cell)
+        if not BUFFER.match(netlist.cells[cell][0]) or len(inputs) != 1:
+            return cell, pin
+        net = inputs[0][1]
+    return None
+
+
+def cell_function(netlist, cell, pin, functions):
+    # A register keeps its name through scan insertion while its master
+    # changes, so only its name is compared
+    if netlist.is_boundary(cell):
+        return "register or macro"
+    master = netlist.cells[cell][0]
+    return functions.get(master, {}).get(pin) or re.sub(r"x[0-9p]+[a-z]*_.*$", "", master)
+
+
+def check_reused_net(old, routed, net, functions):
+    """Stop unless the routed net of an old net's name has the old driver, behind buffers"""
+    expected = source_of(old, net)
+    found = source_of(routed, net)
+
+    def described(source):
+        if source is None:
+            return "nothing"
+        return f"port {source[1]}" if source[0] == "port" else f"{source[0]}/{source[1]}"
+
+    if found != expected:
+        raise SystemExit(f"eco patch: reused net {net} is driven by {described(found)} in the routed netlist, "
+                         f"not by {described(expected)} as in the old netlist")
+    if expected[0] != "port" and cell_function(old, *expected, functions) != cell_function(routed, *found, functions):
+        raise SystemExit(f"eco patch: reused net {net} is driven by {found[0]} with another function in the "
+                         f"routed netlist ({old.cells[expected[0]][0]} in the old netlist, "
+                         f"{routed.cells[found[0]][0]} in the routed one)")
 
 
 def main():
@@ -314,8 +409,8 @@ def main():
     for sink, net in sorted(new_sinks.items()):
         if sink not in old_sinks or key(old.signature(old_sinks[sink])) != key(new.signature(net)):
             changed.append(sink)
+    functions = read_functions(args.liberty) if args.liberty else {}
     if args.liberty:
-        functions = read_functions(args.liberty)
         candidates = [sink for sink in changed if sink in old_sinks]
         print(f"eco patch: proving {len(candidates)} sinks whose cones differ in structure", flush=True)
         same = proved_unchanged(old, new, old_sinks, new_sinks, candidates, functions, args.work)
@@ -324,6 +419,7 @@ def main():
         for sink in changed:
             if sink in old_sinks:
                 print(f"eco patch: changed {sink[0]}/{sink[1]}", flush=True)
+    unchanged = {sink for sink in new_sinks if sink in old_sinks} - set(changed)
     if args.only:
         patterns = [re.compile(p) for p in open(args.only).read().split()]
         changed = [s for s in changed if s[0] not in old.cells or any(p.search(f"{s[0]}/{s[1]}") for p in patterns)]
@@ -334,6 +430,9 @@ def main():
           f"or macros, {len(dropped)} dropped, {len(gone)} sinks gone", flush=True)
     if dropped:
         raise SystemExit(f"eco patch: registers dropped by the new RTL are not handled: {dropped[:5]}")
+    if gone:
+        raise SystemExit(f"eco patch: sink {gone[0][0]}/{gone[0][1]} of the old netlist is gone from the new one "
+                         f"({len(gone)} gone)")
     for name in new_cells:
         if not new.cells[name][0].startswith("DFFHQN"):
             raise SystemExit(f"eco patch: new cell {name} is a {new.cells[name][0]}, only flops are handled")
@@ -350,6 +449,7 @@ def main():
     copies = {}
     made_nets = {}
     order = []
+    checked = set()
 
     def take(net):
         signature = new.signature(net)
@@ -363,6 +463,9 @@ def main():
             return {"db": routed_pins[pin]}
         found = reusable.get(key(signature))
         if found is not None:
+            if found not in checked:
+                check_reused_net(old, routed, found, functions)
+                checked.add(found)
             return {"db": found}
         if signature[0] != "hash":
             raise SystemExit(f"eco patch: no match for {signature} at {net}")
@@ -384,21 +487,47 @@ def main():
         cell, pin = sink
         if cell == "port":
             raise SystemExit(f"eco patch: output port {pin} changed, which a functional ECO here must not do")
-        master = new.cells[cell][0]
         if pin == "CLK":
-            continue
+            if cell in new_cells:
+                continue
+            raise SystemExit(f"eco patch: the clock cone of {cell} changed, and only new flops get a clock")
         target = take(new_sinks[sink])
         if cell in new_cells:
             continue
         if cell not in routed.cells:
             raise SystemExit(f"eco patch: {cell} is not in the routed netlist")
-        rewires.append({"inst": cell, "pin": pin, "net": target, "old": routed.cells[cell][1].get(pin)})
+        if pin not in routed.cells[cell][1]:
+            raise SystemExit(f"eco patch: changed sink {cell}/{pin} has no connection in the routed netlist")
+        rewires.append({"inst": cell, "pin": pin, "net": target, "old": routed.cells[cell][1][pin]})
     for cell in sorted(new_cells):
         master, pins = new.cells[cell]
         clock = new.signature(pins["CLK"])
         if clock != ("port", "clk"):
             raise SystemExit(f"eco patch: new flop {cell} is clocked by {clock}, only clk is handled")
         flops.append({"name": cell, "master": master, "d": take(pins["D"]), "qn": {"new": f"eco_qn_{len(flops)}"}})
+
+    # Every sink that a net of the edits reaches in the new netlist is
+    # rewired, a new flop or proved unchanged. Logic that is not copied
+    # may read such a net where its sinks are unchanged.
+    covered = {(rewire["inst"], rewire["pin"]) for rewire in rewires} | unchanged
+    covered.update((cell, "D") for cell in new_cells)
+    made = [new.cells[cell][1].get("QN") for cell in sorted(new_cells)] + list(made_nets)
+    reached = set()
+    while made:
+        net = made.pop()
+        if net is None or net in reached:
+            continue
+        reached.add(net)
+        if net in new.outputs and ("port", net) not in covered:
+            raise SystemExit(f"eco patch: output port {net} reads a changed net and has no counterpart in the edits")
+        for cell, pin in new.loads.get(net, []):
+            master, pins = new.cells[cell]
+            if new.is_boundary(cell):
+                if (cell, pin) not in covered:
+                    raise SystemExit(f"eco patch: sink {cell}/{pin} reads changed net {net} in the new netlist "
+                                     f"and has no counterpart in the edits")
+            elif cell not in copies:
+                made.extend(n for p, n in pins.items() if directions[master].get(p) == "output")
 
     # Places of the cells in the start layout
     places = {}
@@ -423,6 +552,10 @@ def main():
             return [places[u] for u in users if u in places]
         return seen.get(net_reference["new"], [])
 
+    for rewire in rewires:
+        if rewire["inst"] not in places:
+            raise SystemExit(f"eco patch: changed sink {rewire['inst']}/{rewire['pin']} is not placed in the DEF")
+
     spots = {}
     for cell in order:
         copy = copies[cell]
@@ -432,10 +565,9 @@ def main():
         for reference in copy["outputs"].values():
             spots[reference["new"]] = points
     for rewire in rewires:
-        if rewire["inst"] in places:
-            target = rewire["net"]
-            if "new" in target:
-                spots[target["new"]] = spots.get(target["new"], []) + [places[rewire["inst"]]] * 4
+        target = rewire["net"]
+        if "new" in target:
+            spots[target["new"]] = spots.get(target["new"], []) + [places[rewire["inst"]]] * 4
 
     def mean(points, fallback):
         if not points:
@@ -447,6 +579,8 @@ def main():
     old_clocked = {name for name, (master, pins) in old.cells.items()
                    if master.startswith("DFF") and old.signature(pins["CLK"]) == ("port", "clk")}
     leaves = [(name, places[name]) for name in flop_masters if name in old_clocked and name in places]
+    if flops and not leaves:
+        raise SystemExit("eco patch: no placed flop of the routed netlist is on the ungated clock")
 
     # Chains of the top: follow each scan_out port back to its scan_in port
     def driver_of(net):
@@ -501,7 +635,10 @@ def main():
         flop["place"] = anchor
         spots[flop["qn"]["new"]] = [anchor]
         nearest = min(leaves, key=lambda item: abs(item[1][0] - anchor[0]) + abs(item[1][1] - anchor[1]))[0]
-        flop["clock"] = routed.cells[nearest][1]["CLK"]
+        flop["clock"] = routed.cells[nearest][1].get("CLK")
+        if flop["clock"] is None or source_of(routed, flop["clock"]) != ("port", "clk"):
+            raise SystemExit(f"eco patch: clock leaf {flop['clock']} of {nearest}, for new flop {flop['name']}, "
+                             f"does not trace back to port clk in the routed netlist")
         flop["scan_enable"] = routed.cells[nearest][1]["SE"]
         candidates = [(abs(places[f][0] - anchor[0]) + abs(places[f][1] - anchor[1]), f)
                       for f in member if f in places and lengths[member[f]] < args.longest_chain
@@ -563,8 +700,7 @@ def main():
     # Sweep what the rewired pins leave without loads
     loads = {net: set(users) for net, users in routed.loads.items()}
     for rewire in rewires:
-        if rewire["old"] is not None:
-            loads[rewire["old"]].discard((rewire["inst"], rewire["pin"]))
+        loads[rewire["old"]].discard((rewire["inst"], rewire["pin"]))
     for copy in copies.values():
         for pin, net in copy["inputs"].items():
             if "db" in net:
@@ -573,7 +709,7 @@ def main():
         if "db" in flop["d"]:
             loads.setdefault(flop["d"]["db"], set()).add(("eco", "D"))
     removed = []
-    work = [rewire["old"] for rewire in rewires if rewire["old"] is not None]
+    work = [rewire["old"] for rewire in rewires]
     while work:
         net = work.pop()
         if loads.get(net) or net in routed.outputs or net not in routed.driver:
