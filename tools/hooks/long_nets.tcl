@@ -16,7 +16,7 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::info FLW 960 "nets between ports and tiles on $::env(LONG_NET_LAYERS): [llength $long_nets]"
+utl::info FLW 985 "nets between ports and tiles on $::env(LONG_NET_LAYERS): [llength $long_nets]"
 set_net_routing -layers $::env(LONG_NET_LAYERS) [get_nets $long_nets]
 
 # Keep the next tracks free beside late long nets in setup repair
