@@ -35,18 +35,27 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
 
+# Give the compute ports' budgets a margin in the layout flow only
+# (SDC_PORT_MARGIN, ps). With both corners loaded, the flow counts them from
+# another register than sign-off does at the slow corner, and its slack on
+# these paths read up to 31 ps better than sign-off's.
+set margin 0.0
+if {[info exists ::env(SDC_PORT_MARGIN)]} {
+  set margin $::env(SDC_PORT_MARGIN)
+}
+
 # Source stream, 45% of the compute period
 set inputs [get_ports {src_valid src_data*}]
-set_input_delay {*}$clk_outside -max 360.0 $inputs
+set_input_delay {*}$clk_outside -max [expr {360.0 + $margin}] $inputs
 set_input_delay {*}$clk_outside -min 0.0 $inputs
-set_output_delay {*}$clk_outside -max 360.0 [get_ports src_ready]
+set_output_delay {*}$clk_outside -max [expr {360.0 + $margin}] [get_ports src_ready]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports src_ready]
 
 # Result stream, 40% of the compute period
 set outputs [get_ports {res_valid res_data*}]
-set_input_delay {*}$clk_outside -max 320.0 [get_ports res_ready]
+set_input_delay {*}$clk_outside -max [expr {320.0 + $margin}] [get_ports res_ready]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports res_ready]
-set_output_delay {*}$clk_outside -max 320.0 $outputs
+set_output_delay {*}$clk_outside -max [expr {320.0 + $margin}] $outputs
 set_output_delay {*}$clk_outside -min 0.0 $outputs
 
 # APB, half the APB period
@@ -67,9 +76,9 @@ set outputs {}
 foreach port [get_ports scan_out*] {
   if {[get_name $port] ne {scan_out[0]}} { lappend outputs $port }
 }
-set_input_delay {*}$clk_outside -max 400.0 $inputs
+set_input_delay {*}$clk_outside -max [expr {400.0 + $margin}] $inputs
 set_input_delay {*}$clk_outside -min 0.0 $inputs
-set_output_delay {*}$clk_outside -max 400.0 $outputs
+set_output_delay {*}$clk_outside -max [expr {400.0 + $margin}] $outputs
 set_output_delay {*}$clk_outside -min 0.0 $outputs
 set_input_delay {*}$pclk_outside -max 5000.0 [get_ports {scan_in[0]}]
 set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[0]}]

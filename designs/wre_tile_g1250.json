@@ -1,17 +1,17 @@
 {
   "top": "wre_tile",
   "files": [
-    "rtl/wre_pkg.sv",
-    "rtl/wre_clock_gate.sv",
-    "rtl/wre_regfile.sv",
-    "rtl/wre_booth_mult.sv",
-    "rtl/wre_round_sat.sv",
-    "rtl/wre_lane.sv",
-    "rtl/wre_coef_bank.sv",
-    "rtl/wre_step_seq.sv",
-    "rtl/wre_port_change.sv",
-    "rtl/wre_wave_mem.sv",
-    "rtl/wre_tile.sv"
+    "build/g1250/eco/src/rtl/wre_pkg.sv",
+    "build/g1250/eco/src/rtl/wre_clock_gate.sv",
+    "build/g1250/eco/src/rtl/wre_regfile.sv",
+    "build/g1250/eco/src/rtl/wre_booth_mult.sv",
+    "build/g1250/eco/src/rtl/wre_round_sat.sv",
+    "build/g1250/eco/src/rtl/wre_lane.sv",
+    "build/g1250/eco/src/rtl/wre_coef_bank.sv",
+    "build/g1250/eco/src/rtl/wre_step_seq.sv",
+    "build/g1250/eco/src/rtl/wre_port_change.sv",
+    "build/g1250/eco/src/rtl/wre_wave_mem.sv",
+    "build/g1250/eco/src/rtl/wre_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -29,7 +29,7 @@
   "bench": {
     "top": "wre_engine_tb",
     "files": [
-      "rtl/wre_pkg.sv",
+      "build/g1250/eco/src/rtl/wre_pkg.sv",
       "build/g1250/eco/src/rtl/wre_sync2.sv",
       "build/g1250/eco/src/rtl/wre_reset_sync.sv",
       "build/g1250/eco/src/rtl/wre_reset_pipe.sv",

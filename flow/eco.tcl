@@ -122,8 +122,12 @@ if {!$edits} {
   set original [snapshot $block]
   log_cmd global_route -start_incremental
 
-  # Hand edits
+  # Hand edits, after which hold is judged again
   source_step_tcl PRE ECO
+  if {[env_var_exists_and_non_empty PRE_ECO_TCL] && [worst_slack -min] < 0} {
+    set hold_failed 1
+    set repair [expr {![env_var_equals SKIP_ECO_REPAIR 1]}]
+  }
 
   if {$repair && $limits_failed} {
     repair_design_helper
@@ -137,7 +141,11 @@ if {!$edits} {
     }
   }
 
-  # Pad the ends under the hold margin and leave those that meet it
+  # Pad the ends under the hold margin and leave those that meet it. Setup
+  # repair can take out buffers, so hold is judged again after it.
+  if {$repair && !$hold_failed && [worst_slack -min] < 0} {
+    set hold_failed 1
+  }
   if {$repair && $hold_failed} {
     repair_timing_helper -hold {*}[options ECO_HOLD_ARGS]
   }

@@ -49,3 +49,19 @@ wre_tile,setup_slack_ns,0.071901
 wre_tile,synth_cells,12037
 wre_tile,timed_endpoints,17171
 wre_tile,wire_length_um,73103.6
+wre_tile_g1250,bench_compute_end_ns,23254
+wre_tile_g1250,bench_compute_start_ns,10858
+wre_tile_g1250,bench_iteration_cycles,1286
+wre_tile_g1250,bench_step_cycles,39
+wre_tile_g1250,cell_area_um2,2415.59
+wre_tile_g1250,core_area_um2,3674.98
+wre_tile_g1250,die_area_um2,3943.95
+wre_tile_g1250,excepted_endpoints,0
+wre_tile_g1250,exceptions,1
+wre_tile_g1250,hold_slack_ns,0.006938
+wre_tile_g1250,period_ns,0.8
+wre_tile_g1250,power_mw,8.06371
+wre_tile_g1250,setup_slack_ns,0.073708
+wre_tile_g1250,synth_cells,12231
+wre_tile_g1250,timed_endpoints,17171
+wre_tile_g1250,wire_length_um,72108.8
