@@ -110,6 +110,7 @@ include flow/backend.mk
 include flow/views.mk
 include tools/eqcheck.mk
 include scripts/checks.mk
+include scripts/memory_clocks.mk
 include scripts/power.mk
 include tests/gate/gate.mk
 include tests/bench_faults.mk
