@@ -26,7 +26,7 @@ $$($(1)_EQUIV)/passed: $$($(1)_EQUIV)/equiv.key
 
 # Synthesize again for the hints, and check that the netlist is the one placed
 	SYNTH_STAGES=$$(abspath $$($(1)_EQUIV)/in/stages) $(MAKE) --no-print-directory -f tools/synth.mk \
-	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$$(abspath $$($(1)_EQUIV)/synth) \
+	  DESIGN_CONFIG=$(abspath flow/$(1)$(GRADE_SUFFIX)/config.mk) WORK_HOME=$$(abspath $$($(1)_EQUIV)/synth) \
 	  "SYNTH_EXE=$(SYNTH_EXE) $(abspath tools/eqcheck/stages.tcl)" SYNTH_THREADS=$(EQUIV_THREADS) netlist
 	cmp $$($(1)_PLACED)/1_2_yosys.v $$($(1)_EQUIV)/synth/synth.v
 
@@ -76,7 +76,7 @@ $$($(1)_ROUTED_EQUIV)/passed: $$($(1)_ROUTED_EQUIV)/equiv.key
 
 # Synthesize again for the hints, and check that the netlist is the one laid out
 	SYNTH_STAGES=$$(abspath $$($(1)_ROUTED_EQUIV)/in/stages) $(MAKE) --no-print-directory -f tools/synth.mk \
-	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$$(abspath $$($(1)_ROUTED_EQUIV)/synth) \
+	  DESIGN_CONFIG=$(abspath flow/$(1)$(GRADE_SUFFIX)/config.mk) WORK_HOME=$$(abspath $$($(1)_ROUTED_EQUIV)/synth) \
 	  "SYNTH_EXE=$(SYNTH_EXE) $(abspath tools/eqcheck/stages.tcl)" SYNTH_THREADS=$(EQUIV_THREADS) netlist
 	cmp $(or $(3),$$($(1)_PLACED)/1_2_yosys.v) $$($(1)_ROUTED_EQUIV)/synth/synth.v
 
@@ -104,6 +104,13 @@ endef
 
 $(eval $(call routed_equiv,wre_tile))
 $(eval $(call routed_equiv,wre_engine))
+
+# A speed grade's top reads release 1.2's patched RTL from its own build, and
+# its configuration finds that folder from WORK_HOME. Name it for the second
+# synthesis, which runs in the proof's folder.
+ifneq ($(GRADE),)
+$(wre_engine_EQUIV)/passed $(wre_engine_ROUTED_EQUIV)/passed: export ECO_SOURCES := $(abspath $(BUILD)/eco/src)
+endif
 
 # The ECO'd top of release 1.2 against the patched RTL
 $(eval $(call routed_equiv,wre_engine_eco,wre_engine,$(BUILD)/wre_engine_eco/synth.v))
