@@ -2,7 +2,6 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_TOP_DIR := $(wre_engine_DIR)
-HANDOFF_VIEWS := views
 HANDOFF_TOP_EQUIV := wre_engine-routed-equiv
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 HANDOFF_THREADS := 2
@@ -10,6 +9,15 @@ HANDOFF_JOBS := 2
 HANDOFF_KEEPOUT_UM := 40
 HANDOFF_MODES := func shift
 HANDOFF_REUSE_FLAT ?=
+
+# Committed views of release 1.1, and of release 1.3 at the 1.25 GHz grade
+HANDOFF_VIEWS := views
+ifeq ($(GRADE),g1250)
+HANDOFF_VIEWS := views/1.3
+else ifneq ($(GRADE),)
+HANDOFF_VIEWS = $(error no committed views are named for the speed grade $(GRADE))
+endif
+
 HANDOFF_SMALL := wre_engine.lef wre_engine_ss.lib wre_engine_ff.lib wre_engine.func.sdc wre_engine.shift.sdc
 HANDOFF_LARGE := wre_engine.gds wre_engine.v wre_engine.spef wre_tile.spef
 HANDOFF_RECORDINGS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).slow.tcl $(HANDOFF_DIR)/sdc/$(mode).fast.tcl)
@@ -18,7 +26,7 @@ HANDOFF_RECORDINGS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode)
 # port-budget procedures of sign-off, so that file counts as an input too.
 HANDOFF_INPUTS := $(HANDOFF_TOP_DIR)/final.def $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/final.spef \
   $(HANDOFF_TOP_DIR)/final.gds $(wre_tile_DIR)/final.def $(wre_tile_DIR)/final.v $(wre_tile_DIR)/final.spef \
-  $(foreach mode,$(HANDOFF_MODES),constraints/wre_engine.$(mode).sdc) /opt/signoff/sdc.tcl \
+  $(foreach mode,$(HANDOFF_MODES),constraints/wre_engine$(GRADE_SUFFIX).$(mode).sdc) /opt/signoff/sdc.tcl \
   flow/handoff.mk flow/handoff_sdc.tcl flow/handoff_sdc_write.tcl flow/handoff_lef.tcl flow/handoff_model.tcl \
   flow/handoff_model_calibrate.py scripts/model_figures.tcl scripts/check_models.py flow/handoff_gds.py
 HANDOFF_TOP_SETTINGS := PICTURE_LEFS SLOW_LIB_FILES FAST_LIB_FILES GDS_ALLOW_EMPTY MAX_ROUTING_LAYER
@@ -68,14 +76,14 @@ $(HANDOFF_RECORDINGS): $(HANDOFF_DIR)/sdc/%.tcl: $(HANDOFF_DIR)/handoff.key
 	else libs="$(call flow_value,wre_engine,FAST_LIB_FILES)"; fi; \
 	HANDOFF_LEFS="$(call flow_value,wre_engine,PICTURE_LEFS)" HANDOFF_LIBS="$$libs" \
 	HANDOFF_DEF=$(HANDOFF_TOP_DIR)/final.def HANDOFF_SPEF=$(HANDOFF_TOP_DIR)/final.spef \
-	HANDOFF_SDC=constraints/wre_engine.$$mode.sdc HANDOFF_CORNER=$$corner HANDOFF_OUT=$@ \
+	HANDOFF_SDC=constraints/wre_engine$(GRADE_SUFFIX).$$mode.sdc HANDOFF_CORNER=$$corner HANDOFF_OUT=$@ \
 	  $(OPENROAD) -exit -no_init -threads 1 flow/handoff_sdc.tcl > $(basename $@).log 2>&1 \
 	  || { tail -n 20 $(basename $@).log; exit 1; }
 	grep '^handoff sdc' $(basename $@).log
 
 # Plain constraints, with the budgets counted from the clock ports
 $(HANDOFF_DIR)/wre_engine.%.sdc: $(HANDOFF_DIR)/sdc/%.slow.tcl $(HANDOFF_DIR)/sdc/%.fast.tcl
-	HANDOFF_SLOW=$(word 1,$^) HANDOFF_FAST=$(word 2,$^) HANDOFF_SOURCE=constraints/wre_engine.$*.sdc \
+	HANDOFF_SLOW=$(word 1,$^) HANDOFF_FAST=$(word 2,$^) HANDOFF_SOURCE=constraints/wre_engine$(GRADE_SUFFIX).$*.sdc \
 	HANDOFF_TITLE="Engine top, $* mode, evaluated on $(handoff_origin)" HANDOFF_OUT=$@ \
 	  tclsh flow/handoff_sdc_write.tcl
 

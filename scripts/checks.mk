@@ -9,10 +9,15 @@ CHECK_CORNERS := slow fast
 # Routed views that the checks read
 TILE_DIR = $(BUILD)/wre_tile
 TOP_DIR = $(BUILD)/wre_engine
-SIGNOFF_DIR = $(BUILD)/signoff
-TOP_SIGNOFF = $(SIGNOFF_DIR)/wre_engine
+
+# Sign-off runs, named by their configurations. Sign-off writes every run to
+# build/signoff, a speed grade's included, whatever BUILD is.
+SIGNOFF_DIR = build/signoff
+TILE_CONFIG = wre_tile$(GRADE_SUFFIX)
+TILE_SIGNOFF = $(SIGNOFF_DIR)/$(TILE_CONFIG)
+TOP_CONFIG = wre_engine$(GRADE_SUFFIX)
+TOP_SIGNOFF = $(SIGNOFF_DIR)/$(TOP_CONFIG)
 TOP_REPORT = $(TOP_SIGNOFF)/report.json
-TOP_CONFIG = wre_engine
 
 # Routed folder of a level: $(call level_dir,LEVEL)
 level_dir = $(if $(filter wre_engine,$(1)),$(TOP_DIR),$(TILE_DIR))
@@ -55,7 +60,7 @@ path-groups:
 	    log=$(CHECKS_DIR)/path_groups.$$mode.$$corner.log; \
 	    if [ $$corner = slow ]; then libs="$(call flow_value,wre_tile,SLOW_LIB_FILES)"; \
 	    else libs="$(call flow_value,wre_tile,FAST_LIB_FILES)"; fi; \
-	    MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC=constraints/wre_tile.sdc \
+	    MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC=constraints/wre_tile$(GRADE_SUFFIX).sdc \
 	    HOLD_ENDPOINTS=$(CHECKS_DIR)/hold_endpoints.wre_tile.$$mode.$$corner.tsv \
 	    NETLIST=$(TILE_DIR)/final.v SPEF=$(TILE_DIR)/final.spef \
 	      sta -threads $(CHECK_THREADS) -no_init -exit scripts/path_groups.tcl > $$log 2>&1; \
@@ -74,12 +79,12 @@ flat-timing:
 	  --slow-libs $(call flat_libs,SLOW) --fast-libs $(call flat_libs,FAST) \
 	  --tile-netlist $(TILE_DIR)/final.v --tile-spef $(TILE_DIR)/final.spef \
 	  --top-netlist $(TOP_DIR)/final.v --top-spef $(TOP_DIR)/final.spef \
-	  --top-report $(TOP_REPORT) --tile-report $(SIGNOFF_DIR)/wre_tile/report.json \
+	  --top-report $(TOP_REPORT) --tile-report $(TILE_SIGNOFF)/report.json \
 	  | tee $(CHECKS_DIR)/flat_timing.log
 
 # Static IR drop of both levels against their shares of the rail, from
 # sign-off reports of the routed layouts
-ir_reports = --tile $(SIGNOFF_DIR)/wre_tile/report.json --tile-def $(TILE_DIR)/final.def \
+ir_reports = --tile $(TILE_SIGNOFF)/report.json --tile-def $(TILE_DIR)/final.def \
   --top $(TOP_REPORT) --top-def $(TOP_DIR)/final.def
 
 ir-split:
@@ -89,10 +94,10 @@ ir-split:
 # Power density around the keep-out, from sign-off's power runs of both
 # routed levels, with sign-off's memory power and with the specified figures
 KEEPOUT_SHARE := 90
-density_inputs = --top-run $(TOP_SIGNOFF) --top-config $(TOP_CONFIG) --tile-run $(SIGNOFF_DIR)/wre_tile \
+density_inputs = --top-run $(TOP_SIGNOFF) --top-config $(TOP_CONFIG) --tile-run $(TILE_SIGNOFF) \
   --top-def $(TOP_DIR)/final.def --tile-def $(TILE_DIR)/final.def \
   --lef $(call flow_value,wre_engine,PICTURE_LEFS) $(call flow_value,wre_tile,PICTURE_LEFS) \
-  --macro-mw signoff/wre_engine.limits.toml signoff/wre_tile.limits.toml
+  --macro-mw signoff/wre_engine$(GRADE_SUFFIX).limits.toml signoff/wre_tile$(GRADE_SUFFIX).limits.toml
 
 keepout-rating:
 	mkdir -p $(CHECKS_DIR)
@@ -110,7 +115,7 @@ wre_tile-targets-faults wre_engine-targets-faults: %-targets-faults:
 path-groups-faults:
 	mkdir -p $(CHECKS_DIR)
 	set -o pipefail; MODE=func CORNER=slow LIBS="$(call flow_value,wre_tile,SLOW_LIB_FILES)" \
-	SDC=constraints/wre_tile.sdc NETLIST=$(TILE_DIR)/final.v SPEF=$(TILE_DIR)/final.spef \
+	SDC=constraints/wre_tile$(GRADE_SUFFIX).sdc NETLIST=$(TILE_DIR)/final.v SPEF=$(TILE_DIR)/final.spef \
 	CHECK_THREADS=$(CHECK_THREADS) python3 tests/path_groups_faults.py | tee $(CHECKS_DIR)/path_groups.faults.log
 
 flat-timing-faults:
@@ -145,17 +150,17 @@ power_libs = $(call flow_value,wre_tile,TYPICAL_LIB_FILES) \
 power-breakdown:
 	mkdir -p $(POWER_DIR)
 	set -o pipefail; for level in wre_tile wre_engine; do \
-	  if [ $$level = wre_tile ]; then sdc=constraints/wre_tile.sdc; tile=; \
-	  else sdc=constraints/wre_engine.func.sdc; \
+	  if [ $$level = wre_tile ]; then sdc=constraints/wre_tile$(GRADE_SUFFIX).sdc; tile=; \
+	  else sdc=constraints/wre_engine$(GRADE_SUFFIX).func.sdc; \
 	    tile="--tile-mw $$(awk -F, '$$1 != "kind" { total += $$5 } END { printf "%.6f", total }' $(POWER_DIR)/wre_tile/kinds.csv)"; fi; \
 	  LIBS="$(power_libs)" NETLIST=$(BUILD)/$$level/final.v TOP=$$level SDC=$$sdc \
-	  SPEF=$(SIGNOFF_DIR)/$$level/parasitics/TT.spef ACTIVITY=$(SIGNOFF_DIR)/$$level/activity/activity.tcl \
+	  SPEF=$(SIGNOFF_DIR)/$$level$(GRADE_SUFFIX)/parasitics/TT.spef ACTIVITY=$(SIGNOFF_DIR)/$$level$(GRADE_SUFFIX)/activity/activity.tcl \
 	  CLOCK=clk OUT=$(POWER_DIR)/$$level/sta \
 	    sta -no_splash -exit scripts/power_breakdown.tcl > $(POWER_DIR)/$$level.sta.log 2>&1; \
 	  grep -q '^POWER BREAKDOWN WRITTEN' $(POWER_DIR)/$$level.sta.log || \
 	    { grep -E '^(ERROR|Error)' $(POWER_DIR)/$$level.sta.log; echo "POWER BREAKDOWN FAIL $$level"; exit 1; }; \
 	  python3 scripts/power_breakdown.py --level $$level --in $(POWER_DIR)/$$level/sta \
-	    --limits signoff/$$level.limits.toml $$tile --run "$(POWER_RUN)" --out $(POWER_DIR)/$$level \
+	    --limits signoff/$$level$(GRADE_SUFFIX).limits.toml $$tile --run "$(POWER_RUN)" --out $(POWER_DIR)/$$level \
 	    || { echo "POWER BREAKDOWN FAIL $$level"; exit 1; }; \
 	done; echo "POWER BREAKDOWN DONE"
 

@@ -21,10 +21,19 @@ for config in wre_tile wre_engine wre_engine_eco; do
     --out build/ci/signoff/$config
 done
 
+# The grade's configurations run release 1.2's sources, whose bench, mutants
+# and coverage the ECO's configuration has just judged
+step g1250-sources make GRADE=g1250 eco-sources
+for config in wre_tile_g1250 wre_engine_g1250; do
+  step "$config-signoff" signoff run -j "$threads" signoff/$config.toml --only design \
+    --out build/ci/signoff/$config
+done
+
 # Flow at full size at both levels, and the functional ECO of release 1.2
 step wre_tile-flow make THREADS="$threads" wre_tile-final wre_tile-views
 step wre_engine-flow make THREADS="$threads" wre_engine-final
 step wre_engine_eco-flow make THREADS="$threads" wre_engine_eco-final
+step g1250-flow make GRADE=g1250 THREADS="$threads" wre_tile-final wre_tile-views wre_engine-final
 
 # Constraints and taps of each level on its placed layout, as DEF, since
 # sign-off reads no database of the flow's newer schema
@@ -32,6 +41,8 @@ placed() { echo "build/$1/placed.def"; }
 for level in wre_tile wre_engine; do
   step "$level-early" signoff run -j "$threads" signoff/$level.toml --early "$(placed $level)" \
     --out build/ci/signoff/$level.early
+  step "${level}_g1250-early" signoff run -j "$threads" signoff/${level}_g1250.toml --early "$(placed g1250/$level)" \
+    --out build/ci/signoff/${level}_g1250.early
 done
 
 # Frozen testbench against release 1.2's RTL, whose misses are listed
@@ -39,11 +50,15 @@ step eco-frozen-bench make eco-frozen-bench
 
 # Layout targets and scan chains of the routed levels and the ECO'd top
 step layout make CHECK_THREADS=4 wre_tile-targets wre_engine-targets wre_engine_eco-targets
+step layout-g1250 make GRADE=g1250 CHECK_THREADS=4 wre_tile-targets wre_engine-targets
 step scan make gate wre_engine_eco-gate
+step scan-g1250 make GRADE=g1250 gate
 
 # Last netlist of each level against its RTL
 step wre_tile-equiv make THREADS="$threads" wre_tile-routed-equiv
 step wre_engine-equiv make THREADS="$threads" wre_engine-routed-equiv
 step wre_engine_eco-equiv make THREADS="$threads" wre_engine_eco-routed-equiv
+step wre_tile_g1250-equiv make GRADE=g1250 THREADS="$threads" wre_tile-routed-equiv
+step wre_engine_g1250-equiv make GRADE=g1250 THREADS="$threads" wre_engine-routed-equiv
 
 steps_summary

@@ -10,10 +10,10 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-MODES = {
-    "func": "constraints/wre_engine.func.sdc",
-    "shift": "constraints/wre_engine.shift.sdc",
-}
+
+# Constraints of the speed grade that the Makefile exports, if any
+GRADE_SUFFIX = f"_{os.environ['GRADE']}" if os.environ.get("GRADE") else ""
+MODES = {mode: f"constraints/wre_engine{GRADE_SUFFIX}.{mode}.sdc" for mode in ("func", "shift")}
 CORNERS = ("slow", "fast")
 VIEWS = ("flat", "abstract")
 

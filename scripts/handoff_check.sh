@@ -6,6 +6,7 @@
 # others, as the planted faults do. HANDOFF_REUSE_FLAT and
 # HANDOFF_REUSE_SOURCE take the timing of the views themselves from an
 # earlier run in HANDOFF_FLAT_DIR and the work folder.
+# GRADE, as the Makefile exports it, picks the speed grade's constraints.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -87,7 +88,7 @@ sdc)
     for mode in ${HANDOFF_MODES:-func shift}; do need "${sdc//MODE/$mode}"; done
     reuse=()
     [ -n "${HANDOFF_REUSE_SOURCE:-}" ] && reuse=(--reuse-source)
-    python3 scripts/check_sdc.py --source constraints/wre_engine.MODE.sdc --plain "$sdc" \
+    python3 scripts/check_sdc.py --source constraints/wre_engine${GRADE:+_$GRADE}.MODE.sdc --plain "$sdc" \
       --modes ${HANDOFF_MODES:-func shift} --lefs $TOP_LEFS --slow-libs $TOP_SLOW_LIBS \
       --fast-libs $TOP_FAST_LIBS --def "$TOP_DEF" --spef "${TOP_DEF%.def}.spef" --work "$work/sdc" \
       --jobs $((2 * jobs)) --threads 1 "${reuse[@]}"

@@ -10,6 +10,10 @@ import sys
 import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Configurations and limits of the speed grade that the Makefile exports, if any
+GRADE_SUFFIX = f"_{os.environ['GRADE']}" if os.environ.get("GRADE") else ""
+
 RAILS = ("VDD", "VSS")
 
 # The drops of the two levels add, so the rail's 3% is split between them
@@ -22,7 +26,7 @@ class CannotJudge(Exception):
 
 
 def read_limit(level, folder):
-    path = os.path.join(folder, f"{level}.limits.toml")
+    path = os.path.join(folder, f"{level}{GRADE_SUFFIX}.limits.toml")
     try:
         with open(path, "rb") as handle:
             limits = tomllib.load(handle)
@@ -97,17 +101,18 @@ def judge(ok, item, text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--tile", default="build/signoff/wre_tile/report.json")
-    parser.add_argument("--top", default="build/signoff/wre_engine/report.json")
+    parser.add_argument("--tile", default=f"build/signoff/wre_tile{GRADE_SUFFIX}/report.json")
+    parser.add_argument("--top", default=f"build/signoff/wre_engine{GRADE_SUFFIX}/report.json")
     parser.add_argument("--tile-def", help="the tile's routed DEF, which the report must be of")
     parser.add_argument("--top-def", help="the top's routed DEF, which the report must be of")
-    parser.add_argument("--top-config", help="the top's sign-off configuration, if not named as the top")
+    parser.add_argument("--tile-config", default=f"wre_tile{GRADE_SUFFIX}", help="the tile's sign-off configuration")
+    parser.add_argument("--top-config", default=f"wre_engine{GRADE_SUFFIX}", help="the top's sign-off configuration")
     parser.add_argument("--limits", default=os.path.join(ROOT, "signoff"), help="folder of the limits files")
     args = parser.parse_args()
 
     try:
         limits = {level: read_limit(level, args.limits) for level in SHARES}
-        drops = {"wre_tile": read_drops(args.tile, "wre_tile", args.tile_def),
+        drops = {"wre_tile": read_drops(args.tile, "wre_tile", args.tile_def, args.tile_config),
                  "wre_engine": read_drops(args.top, "wre_engine", args.top_def, args.top_config)}
     except CannotJudge as error:
         print(f"ERROR {error}")
@@ -118,7 +123,7 @@ def main():
     failures = 0
     for level, share in SHARES.items():
         failures += judge(limits[level] <= share, f"limits/{level}",
-                          f"ir_drop_pct = {limits[level]:g} in {level}.limits.toml (share {share:g}%)")
+                          f"ir_drop_pct = {limits[level]:g} in {level}{GRADE_SUFFIX}.limits.toml (share {share:g}%)")
     total = sum(limits.values())
     failures += judge(total <= RAIL_MAX_PCT, "limits/sum", f"{total:g}% (rail {RAIL_MAX_PCT:g}%)")
 

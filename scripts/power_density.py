@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import struct
 import sys
@@ -16,6 +17,9 @@ import numpy as np
 ORIENTATIONS = ("N", "S", "W", "E", "FN", "FS", "FW", "FE")
 COLOURS = np.array([[0, 0, 60], [20, 40, 160], [0, 150, 200], [60, 200, 90],
                     [240, 220, 40], [245, 120, 20], [200, 20, 20], [255, 255, 255]], float)
+
+# Configuration names of the speed grade that the Makefile exports, if any
+GRADE_SUFFIX = f"_{os.environ['GRADE']}" if os.environ.get("GRADE") else ""
 
 
 class InputError(Exception):
@@ -293,7 +297,7 @@ def make_map(args):
     print(f"macro power added from {', '.join(args.macro_mw)}: {added}")
 
     # Place the tile's own run on its layout
-    tile_report = read_report(args.tile_run, args.tile)
+    tile_report = read_report(args.tile_run, args.tile, args.tile_config)
     tile_mw = tile_report["figures"]["power_mw"]
     print(f"reading {args.tile_def} and the run {args.tile_run}")
     tile_layout = read_def(args.tile_def)
@@ -436,6 +440,7 @@ def main():
     parser.add_argument("--top", default="wre_engine")
     parser.add_argument("--top-config", help="the top's sign-off configuration, if not named as the top")
     parser.add_argument("--tile", default="wre_tile")
+    parser.add_argument("--tile-config", default=f"wre_tile{GRADE_SUFFIX}", help="the tile's sign-off configuration")
     parser.add_argument("--window", type=float, default=40.0, help="keep-out side in um")
     parser.add_argument("--neighbourhood", type=float, default=120.0, help="side of the square around a window, in um")
     parser.add_argument("--detail", type=int, default=10, help="averaging box of the left map, in um")

@@ -10,6 +10,9 @@ from faults import ROOT, Tally, edit, run_sta, scratch_folder
 
 SCRIPT = os.path.join(ROOT, "scripts", "flat_timing.tcl")
 
+# Constraints of the speed grade that the Makefile exports, if any
+GRADE_SUFFIX = f"_{os.environ['GRADE']}" if os.environ.get("GRADE") else ""
+
 
 def missing_tile_parasitics(files, folder):
     files["TILE_SPEF"] = os.path.join(folder, "missing.spef")
@@ -60,7 +63,7 @@ def run_check(files, label):
 
 def main():
     clean = {name: os.environ[name] for name in ("LIBS", "TOP_NETLIST", "TOP_SPEF", "TILE_NETLIST", "TILE_SPEF")}
-    clean.update(VIEW="flat", MODE="func", CORNER="slow", SDC=os.path.join(ROOT, "constraints", "wre_engine.func.sdc"))
+    clean.update(VIEW="flat", MODE="func", CORNER="slow", SDC=os.path.join(ROOT, "constraints", f"wre_engine{GRADE_SUFFIX}.func.sdc"))
     tally = Tally(shown=lambda output: "\n".join(output.splitlines()[-40:]))
 
     with scratch_folder() as folder:

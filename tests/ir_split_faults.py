@@ -13,6 +13,9 @@ import sys
 from faults import ROOT, Tally, scratch_folder
 
 CASES = os.path.join(ROOT, "tests", "cases", "ir_split")
+
+# Limits of the speed grade that the Makefile exports, if any
+GRADE_SUFFIX = f"_{os.environ['GRADE']}" if os.environ.get("GRADE") else ""
 SCRIPT = os.path.join(ROOT, "scripts", "ir_split.py")
 
 
@@ -94,7 +97,7 @@ def run_check(run, folder, layouts):
     limits = os.path.join(folder, "limits")
     os.makedirs(limits, exist_ok=True)
     for level, text in run["limits"].items():
-        with open(os.path.join(limits, f"{level}.limits.toml"), "w") as handle:
+        with open(os.path.join(limits, f"{level}{GRADE_SUFFIX}.limits.toml"), "w") as handle:
             handle.write(text)
     paths = {}
     for level, report in run["reports"].items():
@@ -129,7 +132,7 @@ def main():
         except (OSError, ValueError) as error:
             print(f"FAIL  cannot read the real report of {level}: {error}")
             return 1
-        with open(os.path.join(ROOT, "signoff", f"{level}.limits.toml")) as handle:
+        with open(os.path.join(ROOT, "signoff", f"{level}{GRADE_SUFFIX}.limits.toml")) as handle:
             clean["limits"][level] = handle.read()
     layouts = {"wre_tile": args.tile_def, "wre_engine": args.top_def}
     faults = FAULTS + (LAYOUT_FAULTS if args.tile_def else [])

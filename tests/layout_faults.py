@@ -31,7 +31,7 @@ def keepout_box(text):
 
 def move_pin(text, port, side):
     x0, y0, x1, y1 = die_box(text)
-    pattern = re.compile(rf"(    - {re.escape(port)} \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )([NSEW]+) ;", re.S)
+    pattern = re.compile(rf"(    - {re.escape(port)} \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )([NSEW]+) ;", re.S)
     found = pattern.search(text)
     assert found, f"pin {port} not found"
     x, y = int(found.group(2)), int(found.group(3))

@@ -87,7 +87,7 @@ def run_map(case, folder, options=()):
     command = [sys.executable, str(SCRIPT), "--top-run", str(folder / "top_run"), "--tile-run", str(folder / "tile_run"),
                "--top-def", str(folder / "top.def"), "--tile-def", str(folder / "tile.def"),
                "--lef", str(folder / "cells.lef"), "--macro-mw", str(folder / "limits.toml"),
-               "--neighbourhood", "60", "--png", str(folder / "map.png"), *options]
+               "--tile-config", "wre_tile", "--top-config", "wre_engine", "--neighbourhood", "60", "--png", str(folder / "map.png"), *options]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
