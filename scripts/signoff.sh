@@ -94,8 +94,11 @@ checks_lane() {
   step gate-activity-faults make gate-activity-faults
   wait_for wre_engine_eco-whole signoff
   step eco-checks make CHECK_THREADS=4 wre_engine_eco-checks
+  step memory-clocks make memory-clocks
+  step memory-clocks-fault make memory-clocks-fault
   wait_for wre_engine_g1250-whole signoff
   step checks-g1250 make GRADE=g1250 CHECK_THREADS=4 checks
+  step memory-clocks-g1250 make GRADE=g1250 memory-clocks
   lane_counts checks
 }
 
