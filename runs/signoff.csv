@@ -33,6 +33,25 @@ wre_engine_eco,setup_slack_ns,0.077075
 wre_engine_eco,synth_cells,25678
 wre_engine_eco,timed_endpoints,37408
 wre_engine_eco,wire_length_um,636105
+wre_engine_g1250,bench_compute_end_ns,23254
+wre_engine_g1250,bench_compute_start_ns,10858
+wre_engine_g1250,bench_iteration_cycles,1286
+wre_engine_g1250,bench_step_cycles,39
+wre_engine_g1250,cell_area_um2,6749.72
+wre_engine_g1250,core_area_um2,86549.4
+wre_engine_g1250,die_area_um2,93288.7
+wre_engine_g1250,excepted_endpoints,352
+wre_engine_g1250,exceptions,13
+wre_engine_g1250,hold_slack_ns,0.007594
+wre_engine_g1250,iteration_time_ns,1028.8
+wre_engine_g1250,max_delays_ns,0.8
+wre_engine_g1250,period_ns,0.8
+wre_engine_g1250,power_mw,122.097
+wre_engine_g1250,setup_slack_ns,0.043168
+wre_engine_g1250,step_time_ns,31.2
+wre_engine_g1250,synth_cells,25871
+wre_engine_g1250,timed_endpoints,37408
+wre_engine_g1250,wire_length_um,646899
 wre_tile,bench_compute_end_ns,26225
 wre_tile,bench_compute_start_ns,12203
 wre_tile,bench_iteration_cycles,1286
