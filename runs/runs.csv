@@ -67,3 +67,12 @@ wre_ci_5037add,2026-12-24,all,signoff,,,,0,,,,,landing checks (make ci) in a fre
 wre_engine_eco_release_f041ee5,2026-12-24,wre_engine_eco,signoff,77.1,0,5.35,0,0,6656.8,49409,110.93,signoff run --release at f041ee5 on the ECO'd top (23ebb261): SIGNOFF PASS 33 checks incl. frozen levels goals rebuilt faults record; bench runs 38.4 s in sign-off (bound 40 s)
 wre_engine_eco_release_961bf09,2026-12-24,wre_engine_eco,signoff,77.1,0,5.35,0,0,6656.8,49409,110.93,signoff run --release at 961bf09 with the final testbench patch on the ECO'd top (23ebb261): SIGNOFF PASS 33 checks incl. frozen levels goals rebuilt faults record; mutants 30 of 30; bench runs 30.4 s (bound 40 s)
 wre_signoff_d53ab66,2026-12-24,all,signoff,,,,,,,,,make signoff in the fresh-clone build at d53ab66: build and both hand-off builds pass; whole sign-off SIGNOFF PASS tile 28 checks (687 s) and top 31 (2149 s) and ECO top 32 (2779 s); hand-off checks of both releases and the pin comparison pass (9 of 9 steps); the project checks and fault runs were still running when recorded; the same 12 check and fault steps passed separately in the development build
+wre_g1250_r01_trial,2026-12-24,wre_engine_g1250,global route,-43.8,,,2653,,,,,first trial at 800 ps (runs/wre_g1250_closure.rst): tile routed +47.4 ps setup and +6.5 ps hold in the flow; top -43.8 ps after the tree at g_tile[0] to scan_out[16] and global routing stopped (GRT-0232) beside u_src_ingress.g_memory[0]
+wre_g1250_r02_long_nets,2026-12-24,wre_engine_g1250,route,22.5,0,5.1,32,0,,,,nets between ports and tiles on M5 to M7 before the first repair; tile +67.4 ps and +7.2 ps; top routed with the flow's figures; pins moved against release 1.2
+wre_g1250_r03_release_pins,2026-12-24,wre_engine_g1250,route,9.7,0,5.5,,0,,,,pins from release 1.2's LEF; frozen check passes; sign-off slack -3.4 ps at SS on 2 ends behind src_data (surplus hold buffers)
+wre_g1250_r04_margin30,2026-12-24,wre_engine_g1250,route,1.3,0,5.8,,0,,,,flow setup margin 30 ps and an ECO allowed to take out buffers; no hold buffer taken out; dropped
+wre_g1250_r05_trim_hold,2026-12-24,wre_engine_g1250,route,21.3,0,5.5,,0,,,,ECO takes 204 surplus hold buffers off ends under 50 ps; sign-off slack +12.8 ps at SS and +5.3 ps hold at FF
+wre_g1250_r06_port_margin,2026-12-24,wre_engine_g1250,route,10.9,0,7.5,,0,6749.7,51169,,compute ports 30 ps tighter in the flow only (figures with that margin); class_slacks worst +39.5 ps at SS; top a297375d and tile 9ab4b5c6
+wre_tile_g1250_signoff,2026-12-25,wre_tile_g1250,signoff,73.7,0,6.9,0,0,2415.6,14187,8.06,whole sign-off of the grade tile 9ab4b5c6: SIGNOFF PASS 28 checks
+wre_engine_g1250_signoff,2026-12-25,wre_engine_g1250,signoff,43.2,0,7.6,0,0,6749.7,51169,122.10,whole sign-off of the grade top a297375d: every check passed except rebuilt (views/1.3 not yet committed); step 31.2 ns and iteration 1028.8 ns
+wre_g1250_flat,2026-12-25,all,signoff,35.8,0,7.15,,,,,,make GRADE=g1250 flat-timing on a297375d and 9ab4b5c6: FLAT TIMING PASS; top ends +43.9 ps and tile ends +35.8 ps at SS
