@@ -226,16 +226,16 @@ Release 1.2 adds ``UNCONVERGED`` (0x001C) to release 1.1's routed top by a funct
      - run wre_engine_eco_r02 (SIGNOFF PASS, 30 checks, mutants 30 of 30), ``make wre_engine_eco-gate`` (SCAN PASS through all 99 chains, X CHECK PASS), ``make wre_engine_eco-routed-equiv``, DRC with ``--seed 2``
    * - The patch script reads the miter's verdicts by output position, and ABC renames the outputs. The order holds in r01, but a reordering in another build would mark a changed register as proved and leave its old logic in place.
      - minor
-     - Not changed. A register left with its old logic differs from the patched RTL, which sign-off's ``rtl`` check compares register by register on every build of the ECO.
-     - sign-off ``rtl`` and ``equiv`` (pass in r02); sentinel outputs in the miter are open
+     - Fixed after release 1.2: the script builds its own miter and reads each verdict by the sink's name, and a missing, repeated, extra or unparsed verdict stops it.
+     - ``make eco-patch-checks`` (dropped verdict, renamed outputs, removed cover, reordered verdicts), sign-off ``rtl`` and ``equiv``
    * - Reused nets are found by name in the routed netlist, with no check that the routed net still has the synthesized function. 336 of the 26,971 kept names are driven by another cell there, some of them restructured gates. None is used by r01's edits.
      - minor
-     - Not changed, for the same reason as above.
-     - sign-off ``rtl`` and ``equiv`` (pass in r02)
+     - Fixed after release 1.2: a reused net must have the old netlist's driver, through buffers, and its function, or the script stops. The check is by driver and function, not a proof.
+     - ``make eco-patch-checks`` (net renamed onto another driver, gate changed from OR2 to AND2)
    * - A changed clock cone, a sink that the new netlist no longer has, and the script's ``--only`` filter drop a change without an error. None occurs in r01, and the make target passes no ``--only``.
      - minor
-     - Open in flow/eco_patch.py. A dropped change would leave a register unlike the RTL.
-     - sign-off ``rtl`` (passes in r02)
+     - Fixed after release 1.2: a changed or untraceable clock cone, a vanished sink, an unconnected or unplaced sink and a sink that ``--only`` would leave out each stop the script with an error of its own.
+     - ``make eco-patch-checks`` (clock leaf removed, kept flop's clock moved, sink unconnected, unplaced, removed, left out by ``--only``)
    * - Undriven nets become miter inputs named by the net, so an undriven net in each netlist with the same generated name would be assumed equal. Neither netlist has an undriven net.
      - note
      - Open in flow/eco_patch.py.

@@ -95,7 +95,7 @@ Testbench
 
 Six broken copies of the register block were each caught by the first version of these tests (commit clears instead of sets, clear wins the whole register, no compute reset, two bits swapped, reads 0, cleared by ``presetn``). The tests were then sharpened. ``unconverged`` gains five one-window runs in which every port is set alone in one window and left clear in another. ``unconverged_clear`` measures the commit cycle with placed reads, and then requires a ``FLAGS`` read in the commit cycle and one after it, ``UNCONVERGED`` writes of ones one cycle before, in and one cycle after the commit cycle, and a ``FLAGS`` write in the commit cycle, failing the run when any of them is missed. These catch a register in which the clear wins bit by bit, one in which the commit's cycle drops the write, and bits set one ``clk`` edge after ``FLAGS[1]``. ``unconverged`` also reruns window 0 of the short case at ``LIMIT`` 2, once converging in its second iteration after a restore, which must set nothing, and once with other ports exceeding in the first iteration than in the second, which must set exactly the second's. A capture that ORs every iteration's flags, and one loaded at a restore as well, each fail.
 
-Not covered: the placed accesses run at the fast ``pclk`` only; exact bits after a window of three or more iterations, and after a two-iteration window with more than one exceeding port; the workload runs check only whether ``UNCONVERGED`` is zero; and a refused write in the first ``pclk`` cycle after ``rst_n`` cannot show at the ports, since the register then reads 0. The five runs take about 22 to 26 s together, one at a time, on a loaded machine; sign-off's bench check, with its other checks beside it, measured 30.4 s against its bound of 40 s in the release run at 961bf09.
+Not covered: the placed accesses run at the fast ``pclk`` only; exact bits after a window of three or more iterations, and after a two-iteration window with more than one exceeding port; the workload runs check only whether ``UNCONVERGED`` is zero; and a refused write in the first ``pclk`` cycle after ``rst_n`` cannot show at the ports, since the register then reads 0. The five runs take about 22 to 26 s together, one at a time, on a loaded machine; sign-off's bench check, with its other checks beside it, measured 30.4 s in the release run at 961bf09, against the 40 s that sign-off aims at; over it, sign-off only adds a note (runs/bench_time.rst).
 
 Mutants and coverage
 --------------------

@@ -26,7 +26,7 @@ $(1)-grt: $$($(1)_DIR)/grt.done
 $(1)-route: $$($(1)_DIR)/route.done
 $(1)-eco: $$($(1)_DIR)/eco.done
 $(1)-final: $$($(1)_DIR)/final.def
-$(1)-routed-picture: doc/images/$(1)_routed.png
+$(1)-routed-picture: doc/images/$(1)$(GRADE_SUFFIX)_routed.png
 
 # Clock tree, with timing repaired in the hook after it
 $$($(1)_DIR)/cts.key: $$($(1)_DIR)/placed.def FORCE
@@ -83,7 +83,7 @@ $$($(1)_DIR)/final.def: $$($(1)_DIR)/final.key
 	cp $$($(1)_RESULTS)/6_final.def $$@
 
 # Picture of the routed level, generated from its DEF
-doc/images/$(1)_routed.png: $$($(1)_DIR)/final.def flow/picture.tcl
+doc/images/$(1)$(GRADE_SUFFIX)_routed.png: $$($(1)_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$$< PICTURE_PNG=$$@ \
 	PICTURE_LEFS="$$$$($$(call flow,$(1),print-PICTURE_LEFS) | cut -d: -f2-)" \
 	PICTURE_GROUPS="$$$$($$(call flow,$(1),print-PICTURE_GROUPS) | cut -d: -f2-)" \

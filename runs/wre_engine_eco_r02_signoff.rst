@@ -64,7 +64,7 @@ The figures went into runs/signoff.csv under ``wre_engine_eco``. Beside it, the 
      - 0, 0
      - 0, 0
 
-The worst clock slew moves to a leaf that the new flops joined (``clknet_leaf_102_clk``, 35 to 50 sinks); sign-off's clocks check passes. The bench's runs took 28.7 s in sign-off's RTL simulation, inside the 40 s bound.
+The worst clock slew moves to a leaf that the new flops joined (``clknet_leaf_102_clk``, 35 to 50 sinks); sign-off's clocks check passes. The bench's runs took 28.7 s in sign-off's RTL simulation, inside the 40 s that sign-off aims at.
 
 Later runs on the same layout, at commit 5037add:
 
@@ -80,4 +80,4 @@ Later runs on the same layout, at commit 5037add:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS wre_engine_eco: 33 passed; not applicable: antenna
 
-The bench's five runs took 30.4 s in that run, against the 40 s bound; in the first release run, under heavier load, they took 38.4 s.
+The bench's five runs took 30.4 s in that run, against the 40 s that sign-off aims at (runs/bench_time.rst); in the first release run, under heavier load, they took 38.4 s.
