@@ -12,7 +12,7 @@ You run every check from the project's root once both levels are routed and sign
 
    make BUILD=DIR checks
 
-``DIR`` is the build folder that holds ``wre_tile/`` and ``wre_engine/`` (with ``final.def``, ``final.v`` and ``final.spef``, the floorplan record ``floorplan/floorplan.txt`` and, for the tile, ``views/``) and ``signoff/LEVEL/report.json`` from each level's sign-off run. Each check prints ``PASS`` or ``FAIL`` for every item and logs to ``DIR/checks/``. It exits with 1 when an item fails and with 2 when it cannot judge: a missing or unreadable file, a layout without wires, a netlist that does not link, nets without parasitics, or a report without the figure it needs. Every timing session runs on ``CHECK_THREADS`` (2) threads, with at most ``CHECK_JOBS`` (2) sessions at once.
+With ``GRADE=g1250`` every check reads the 1.25 GHz grade in build/g1250, with the grade's constraints, limits files and sign-off runs (build/signoff/LEVEL_g1250/). ``DIR`` is the build folder that holds ``wre_tile/`` and ``wre_engine/`` (with ``final.def``, ``final.v`` and ``final.spef``, the floorplan record ``floorplan/floorplan.txt`` and, for the tile, ``views/``) and ``signoff/LEVEL/report.json`` from each level's sign-off run. Each check prints ``PASS`` or ``FAIL`` for every item and logs to ``DIR/checks/``. It exits with 1 when an item fails and with 2 when it cannot judge: a missing or unreadable file, a layout without wires, a netlist that does not link, nets without parasitics, or a report without the figure it needs. Every timing session runs on ``CHECK_THREADS`` (2) threads, with at most ``CHECK_JOBS`` (2) sessions at once.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +35,9 @@ You run every check from the project's root once both levels are routed and sign
    * - ``keepout-rating``
      - scripts/power_density.py
      - the routed top and tile with the instance power of their sign-off runs, and both limits files
+   * - ``memory-clocks`` (scripts/memory_clocks.mk, not part of ``checks``)
+     - scripts/memory_clocks.tcl
+     - each level's routed netlist and parasitics at the slow and fast corners: every clock pin of a memory must land within 40 ps of the mean clock arrival of the level's registers, macros left out. ``memory-clocks-fault`` sees it fail at 10 ps
 
 The layout check also serves the landing checks on the placed levels (``STAGE=placed``), where it judges the routing blockages over the keep-out in place of wires.
 
