@@ -113,25 +113,21 @@ def main():
         gap = model_slack - flat_slack
         if gap < -max(PESSIMISTIC_PS, PESSIMISTIC_PERCENT / 100 * abs(model_figure + gap)):
             shift = -math.floor(-gap * 100) / 100
-            try:
-                text, count = shift_check(text, port, TIMING_TYPES[side], shift)
-            except ValueError as error:
-                print(f"ERROR {error}")
-                return 2
-            print(f"{port} {TIMING_TYPES[side]}: model {model_figure:.2f} ps asks {-gap:.2f} ps more than the flat "
-                  f"timing, {count} tables lowered by {-shift:.2f} ps")
-            shifted += 1
+        elif gap > 0.05:
+            shift = math.ceil(gap * 100) / 100
+        else:
             continue
-        if gap <= 0.05:
-            continue
-        shift = math.ceil(gap * 100) / 100
         try:
             text, count = shift_check(text, port, TIMING_TYPES[side], shift)
         except ValueError as error:
             print(f"ERROR {error}")
             return 2
-        print(f"{port} {TIMING_TYPES[side]}: model {model_figure:.2f} ps asks {gap:.2f} ps less than the flat "
-              f"timing, {count} tables raised by {shift:.2f} ps")
+        if shift > 0:
+            print(f"{port} {TIMING_TYPES[side]}: model {model_figure:.2f} ps asks {gap:.2f} ps less than the flat "
+                  f"timing, {count} tables raised by {shift:.2f} ps")
+        else:
+            print(f"{port} {TIMING_TYPES[side]}: model {model_figure:.2f} ps asks {-gap:.2f} ps more than the flat "
+                  f"timing, {count} tables lowered by {-shift:.2f} ps")
         shifted += 1
     with open(args.out, "w") as handle:
         handle.write(text)

@@ -11,10 +11,7 @@ read_libraries
 read_verilog [input_file NETLIST]
 link_top $level "$level does not link, see the errors above"
 read_parasitics SPEF
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-if {[catch {read_sdc [input_file SDC]} message]} { cannot "SDC does not read: $message" }
-set_propagated_clock [all_clocks]
+read_mode_constraints func
 
 # Classes by their ends: to registers, from registers, to or from ports, or
 # through the memories' pins
