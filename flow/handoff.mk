@@ -149,3 +149,9 @@ handoff-faults:
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	set -o pipefail; $(handoff_check_env) python3 tests/handoff_faults.py | tee $(HANDOFF_CHECK_DIR)/faults.log
 	set -o pipefail; $(MAKE) --no-print-directory wre_tile-routed-equiv-fault | tee -a $(HANDOFF_CHECK_DIR)/faults.log
+
+# The grade's abstract against the pins of release 1.2, which it replaces
+.PHONY: handoff-pins
+handoff-pins:
+	test "$(GRADE)" = g1250 || { echo "handoff-pins compares the g1250 grade's pins; run it with GRADE=g1250"; exit 2; }
+	python3 tests/lef_pins_equal.py views/1.2/wre_engine.lef $(HANDOFF_DIR)/wre_engine.lef

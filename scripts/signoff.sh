@@ -68,6 +68,7 @@ checks_lane() {
   step handoff-eco-check make THREADS="$threads" handoff-eco-check
   step handoff-eco-pins make handoff-eco-pins
   step handoff-g1250-check make GRADE=g1250 THREADS="$threads" handoff-check
+  step handoff-g1250-pins make GRADE=g1250 handoff-pins
 
   # Scan chains and the reset check on the routed netlists, and the frozen
   # testbench on release 1.2's RTL
