@@ -5,6 +5,18 @@ Every release of the Volute-WRE engine macro is signed off by ``signoff run --re
 
 .. Add each new release above the newest one.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.25 GHz speed grade of release 1.2: the same function (rtl/ with eco/rtl.patch), laid out anew at 800 ps in release 1.2's outline and with its pins, ports and pin order. No RTL change was needed. ``make GRADE=g1250`` builds it in build/g1250 from flow/wre_tile_g1250/ and flow/wre_engine_g1250/ with the grade's constraints, and runs/wre_g1250_closure.rst records the six trials that closed it.
+
+The release was signed off by ``signoff run --release``. The tile's run started at commit 463c702 and ended in SIGNOFF PASS with 29 checks (run wre_tile_g1250_release), and the top's ran at c660646 and ended in SIGNOFF PASS with 32 checks, among them ``frozen`` against release 1.2's top, ``levels``, ``goals`` and the rebuilt views of views/1.3 (run wre_engine_g1250_release_c660646). Between the two commits only documents, project check scripts, make targets and the hand-off calibration's code changed, none of the grade's sources, constraints, configurations or layouts. The project's own checks pass on the grade's layouts: flat timing, register-file path groups, layout targets, IR split, keep-out rating, memory clocks, the hand-off checks, scan shift and the four-state reset check, and routed equivalence.
+
+The routed layouts are the tile's ``final.def`` sha256 9ab4b5c6 and the top's a297375d, both rebuilt byte for byte from synthesis. The LEF, Liberty and SDC views are committed in views/1.3/, and the abstract's pins are those of release 1.2, shape for shape (doc/integration.rst, Release 1.3). The README gives the build commands, the views' checksums and the targets table of this release.
+
+``make signoff`` ran end to end on a fresh clone of commit 463c702 with an empty ``HOME`` and passed all 39 steps, 0 failed, in 189 minutes (run wre_signoff_463c702). It rebuilt every layout byte for byte (tile 43bf16df, release 1.1's top 6d67a765, release 1.2's top 23ebb261, the grade's tile 9ab4b5c6 and top a297375d), and its whole sign-off ended in SIGNOFF PASS for all five configurations (tile 28 checks, release 1.1's top 31, release 1.2's top 32, the grade's tile 28 and top 31), with ``lock`` not applicable outside the development tree. The hand-off builds and checks of all three releases, the project checks, the memory clock check and every fault run passed in the same run. The landing checks of c660646 ran beside it on another fresh clone.
+
+
 Release 1.2
 -----------
 

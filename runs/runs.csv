@@ -76,3 +76,10 @@ wre_g1250_r06_port_margin,2026-12-24,wre_engine_g1250,route,10.9,0,7.5,,0,6749.7
 wre_tile_g1250_signoff,2026-12-25,wre_tile_g1250,signoff,73.7,0,6.9,0,0,2415.6,14187,8.06,whole sign-off of the grade tile 9ab4b5c6: SIGNOFF PASS 28 checks
 wre_engine_g1250_signoff,2026-12-25,wre_engine_g1250,signoff,43.2,0,7.6,0,0,6749.7,51169,122.10,whole sign-off of the grade top a297375d: every check passed except rebuilt (views/1.3 not yet committed); step 31.2 ns and iteration 1028.8 ns
 wre_g1250_flat,2026-12-25,all,signoff,35.8,0,7.15,,,,,,make GRADE=g1250 flat-timing on a297375d and 9ab4b5c6: FLAT TIMING PASS; top ends +43.9 ps and tile ends +35.8 ps at SS
+wre_tile_g1250_release,2026-12-25,wre_tile_g1250,signoff,73.7,0,6.9,0,0,2415.6,14187,8.06,signoff run --release on the grade tile 9ab4b5c6 started at 463c702: SIGNOFF PASS 29 checks incl. record
+wre_engine_g1250_release_c660646,2026-12-25,wre_engine_g1250,signoff,43.2,0,7.6,0,0,6749.7,51169,122.10,signoff run --release on the grade top a297375d at c660646: SIGNOFF PASS 32 checks incl. frozen levels goals rebuilt record; IR 0.851%
+wre_g1250_ir_keepout,2026-12-25,all,signoff,,,,,,,,,make GRADE=g1250 ir-split keepout-rating: IR SPLIT PASS (VDD 0.123% + 0.851% = 0.974%; VSS 0.106% + 0.813% = 0.919%); keep-out 95.4% and 93.6% of the warmest position
+wre_ci_c660646,2026-12-25,all,ci,,,,,,,,,.ci/run on a fresh clone of c660646 with an empty HOME: 26 passed 0 failed in 59.8 min beside make signoff and a release run (load about 15 on 15 cores; CI at nice 5); the grade's 10 steps took 735 s of the 3583 s of steps
+wre_tile_g1250_drc_seed2,2026-12-25,wre_tile_g1250,signoff,,,,,0,,,,signoff --only drc --seed 2 on the grade tile 9ab4b5c6: 0 violations on 36 of 48 windows
+wre_engine_g1250_drc_seed2,2026-12-25,wre_engine_g1250,signoff,,,,,0,,,,signoff --only drc --seed 2 on the grade top a297375d: 0 violations on 191 of 952 windows
+wre_signoff_463c702,2026-12-25,all,signoff,,,,,,,,,make signoff on a fresh clone of 463c702 with an empty HOME: 39 passed 0 failed in 188.7 min; all five whole sign-offs SIGNOFF PASS (28 31 32 28 31 checks) and every layout rebuilt byte for byte; ran beside the c660646 landing checks and two release runs

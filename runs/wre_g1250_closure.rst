@@ -138,4 +138,4 @@ r06 is the grade's layout: tile final.def sha256 9ab4b5c6, top a297375d, both re
 
 The cell counts, SLVT shares and hold buffers are counted in the routed DEFs (cells without taps and fillers; hold buffers are the instances named ``hold*``). The power rises with the clock for the same work per cycle (7.26 mW x 900.9/800 = 8.18 mW for the tile). The top has 1,374 more hold buffers than release 1.2. In r06 the ECO stage took only 5 out, because with the port margin the stages before it had already kept the port paths' setup, and the padding that remains costs no end its setup.
 
-Not run or open: DRC on a second draw (``--seed 2``) and the release runs were started after this record's figures; the README names their results.
+After this record's figures, ``signoff run --release`` passed on both levels (runs wre_tile_g1250_release and wre_engine_g1250_release_c660646, 29 and 32 checks), a second DRC draw (``--seed 2``) found 0 violations on both (runs wre_tile_g1250_drc_seed2 and wre_engine_g1250_drc_seed2), ``make GRADE=g1250 ir-split keepout-rating`` passed (0.974% on ``VDD``, 0.919% on ``VSS``, keep-out 95.4% and 93.6%), and ``make signoff`` on a fresh clone rebuilt both layouts byte for byte (run wre_signoff_463c702).
