@@ -5,6 +5,12 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 
+# Release 1.4, built as the speed grade, also counts the last iteration
+# before a wait or a stop into ITER_CYCLES
+ifneq ($(GRADE),)
+ECO_PATCHES += eco/iter_cycles.patch $(wildcard eco/tb_iter_cycles.patch)
+endif
+
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied
 

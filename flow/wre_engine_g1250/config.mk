@@ -1,4 +1,4 @@
-# Engine top, speed grade 1.25 GHz, with the function of release 1.2
+# Engine top, speed grade 1.25 GHz (release 1.4)
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../wre_engine/config.mk
 
