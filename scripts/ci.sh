@@ -21,10 +21,13 @@ for config in wre_tile wre_engine wre_engine_eco; do
     --out build/ci/signoff/$config
 done
 
-# The grade's configurations run release 1.2's sources, whose bench, mutants
-# and coverage the ECO's configuration has just judged
+# The grade's configurations run release 1.4's sources. Its tile's RTL is
+# release 1.2's, which the ECO's configuration has just judged, so only the
+# top's bench, mutants and coverage run again.
 step g1250-sources make GRADE=g1250 eco-sources
-for config in wre_tile_g1250 wre_engine_g1250; do
+step wre_engine_g1250-signoff signoff run -j "$threads" signoff/wre_engine_g1250.toml \
+  --only lock,design,bench,mutants,coverage --out build/ci/signoff/wre_engine_g1250
+for config in wre_tile_g1250 wre_tile_g1250_base wre_engine_g1250_base; do
   step "$config-signoff" signoff run -j "$threads" signoff/$config.toml --only design \
     --out build/ci/signoff/$config
 done

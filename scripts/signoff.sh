@@ -36,12 +36,12 @@ wait_for() {
 }
 
 # Whole sign-off, one configuration at a time since each takes most of the
-# machine's memory. The tiles go first, because each top's levels check
-# reads its tile's run, and each top waits for the hand-off views that its
-# rebuilt check compares.
+# machine's memory. The grade's levels are judged at both clocks. The tiles
+# go first, because each top's levels check reads its tile's run, and each
+# top waits for the hand-off views that its rebuilt check compares.
 signoff_lane() {
   # shellcheck disable=SC2086
-  for config in wre_tile wre_tile_g1250 wre_engine wre_engine_eco wre_engine_g1250; do
+  for config in wre_tile wre_tile_g1250 wre_tile_g1250_base wre_engine wre_engine_eco wre_engine_g1250 wre_engine_g1250_base; do
     case $config in
       wre_engine) wait_for handoff checks ;;
       wre_engine_eco) wait_for handoff-eco checks ;;
