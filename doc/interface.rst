@@ -27,14 +27,14 @@ Clocks and resets
      - active low, asserted asynchronously, released through a two-flop synchronizer on ``pclk``
      - the APB slave
 
-Each reset must be held low for at least 30 ns (three ``pclk`` periods) with both clocks running. That length lets the ``pclk`` side clear a pending request at one of its edges before the compute domain leaves reset, so that a request dropped by a reset can never act after it.
+``pclk`` can be stopped while no access is in progress and neither reset is low. Each reset must be held low for at least 30 ns (three ``pclk`` periods) with both clocks running. That length lets the ``pclk`` side clear a pending request at one of its edges before the compute domain leaves reset, so that a request dropped by a reset can never act after it.
 
 A reset of the compute domain (``rst_n`` alone) does the following.
 
 * ``src_ready`` and ``res_valid`` fall in the cycle in which ``rst_n`` falls, without waiting for a clock edge, and stay low until the compute domain has left reset. No stream word is taken or given during reset.
 * The engine stops. Source words that were received but not yet used are discarded, and so are result words not yet sent. The window count, the flags, ``UNCONVERGED``, the cycle counters and ``LIMIT`` return to their reset values.
-* The coefficients, the coupling and threshold memory and the window-start memory keep their contents. After such a reset you can start again without rewriting the configuration.
-* The APB side holds its own copy of the compute reset, asserted at once and released two ``pclk`` edges after ``rst_n`` rises. While it is asserted every access ends at once with ``apb_pslverr``, and an access already waiting for the compute domain is dropped and ends with ``apb_pslverr``. Such an access has no effect, unless the compute domain had already carried it out by the third ``clk`` edge after ``rst_n`` fell, while its reset was still on its way to the registers. An access that starts in the first ``pclk`` cycle after ``rst_n`` rises therefore ends with ``apb_pslverr``, and one that starts three ``pclk`` cycles or more after it is served.
+* The coefficients, the coupling and threshold memory and the window-start memory keep their contents. After a reset while the engine is stopped you can start again without rewriting the configuration. After a reset in a run the window-start memory can hold words of two successive commits, because the save that follows a commit can still run after the window's header is offered. Rewrite it before you start again.
+* The APB side holds its own copy of the compute reset, asserted at once and released two ``pclk`` edges after ``rst_n`` rises. While it is asserted every access ends with ``apb_pslverr`` after two wait states, and an access already waiting for the compute domain is dropped and ends with ``apb_pslverr``. Such an access has no effect, unless the compute domain had already carried it out by the third ``clk`` edge after ``rst_n`` fell, while its reset was still on its way to the registers. An access that starts in the first ``pclk`` cycle after ``rst_n`` rises therefore ends with ``apb_pslverr``, and one that starts three ``pclk`` cycles or more after it is served.
 
 A reset of the APB domain (``presetn`` alone) clears the APB slave. The compute domain runs on, and both streams are unaffected. An access in progress when ``presetn`` falls is abandoned, and a write in it may or may not take effect. An access that starts in the first ``pclk`` cycle after ``presetn`` rises is served normally, with wait states.
 
@@ -169,7 +169,7 @@ Every functional port is registered beside its pin. Inputs are sampled on the ri
      - south
      - scan chain outputs
 
-The source stream follows the usual valid and ready rules. A word is taken at a rising edge of ``clk`` at which ``src_valid`` and ``src_ready`` are both high. ``src_ready`` may fall at any time, and it may rise without ``src_valid``. The result stream obeys the same rules in the other direction, and in addition ``res_valid``, once high, stays high with ``res_data`` unchanged until the word is taken (reset aside).
+The source stream follows the usual valid and ready rules. A word is taken at a rising edge of ``clk`` at which ``src_valid`` and ``src_ready`` are both high. ``src_ready`` may fall at any time, and it may rise without ``src_valid``. ``src_valid`` may also fall, and ``src_data`` change, before a word is taken. The result stream obeys the same rules in the other direction, and in addition ``res_valid``, once high, stays high with ``res_data`` unchanged until the word is taken (reset aside).
 
 Numbers and words
 -----------------
@@ -231,7 +231,7 @@ For each committed window the engine sends one header word and then 384 data wor
    * - Bits
      - Field
    * - [31:0]
-     - window number ``w``
+     - window number ``w``, which wraps to 0 after 2^32 - 1
    * - [47:32]
      - iterations run for the window
    * - [48]
@@ -241,7 +241,7 @@ For each committed window the engine sends one header word and then 384 data wor
    * - [63:50]
      - 0
 
-Windows are sent in order, and results are never lost or reordered. While ``res_ready`` is low the engine goes on until the next window would overwrite results that are not yet sent, and then waits.
+Windows are sent in order, and results are never lost or reordered. The tiles hold the results of up to two committed windows, and the output queue can hold up to nine more words, the last of the window before them. While ``res_ready`` is low the engine keeps computing, but a step that would overwrite results not yet read into the output queue waits, also within a window. A window whose first step waits for the result stream has already started, so a stop written then takes effect after that window.
 
 Operation
 ---------
@@ -261,7 +261,7 @@ A start while the engine runs and a stop while it is stopped have no effect. A w
 Throughput
 ----------
 
-A subnet step takes 39 cycles of ``clk`` (three lanes). An iteration takes at most 32 steps plus 64 cycles (1,312 cycles), restore or commit included, whenever the next window's source words are in and the result stream is not held. The specification's bounds are 48 cycles a step and 1,600 cycles an iteration. ``ITER_CYCLES`` and ``STEP_CYCLES`` report the largest figures seen since the last start, leaving out cycles spent waiting for source words or for the result stream.
+A subnet step takes 39 cycles of ``clk`` (three lanes). An iteration takes at most 32 steps plus 64 cycles (1,312 cycles), restore or commit included, whenever the next window's source words are in and the result stream is not held. The specification's bounds are 48 cycles a step and 1,600 cycles an iteration. ``ITER_CYCLES`` and ``STEP_CYCLES`` report the largest figures seen since the last start, which sets both to 0, leaving out cycles spent waiting for source words or for the result stream. An iteration is counted from its first step to the first step of the next iteration. A committed iteration that no other iteration follows, because the engine stops or waits for source words, is counted to the cycle in which the next window's first step would start if its words were in, so every committed iteration reads the same (1,261 cycles at three lanes).
 
 APB
 ---
@@ -308,7 +308,7 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
      - ``WINDOWS``
      - R
      - 0
-     - [31:0] windows committed since reset
+     - [31:0] windows committed since reset, wrapping to 0 after 2^32 - 1
    * - 0x0014
      - ``ITER_CYCLES``
      - R
@@ -350,11 +350,11 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
      - kept
      - [17:0] coefficient i of tile t; t = 0 to 11, i = 0 to 79; reads 0
 
-``STATUS.running`` is set by a start and cleared when a stop takes effect. ``FLAGS`` and ``UNCONVERGED`` bits are cleared by writing 1; a write of 0 to a bit leaves it as it is. ``COUPLING`` entries with a source port above 23 act as disabled. Bits of a register that are not listed read 0 and are ignored on write.
+``STATUS.running`` is set by a start and cleared when a stop takes effect. ``STATUS[2]`` is 1 while the engine runs and waits between windows for the next window's source words, and 0 while a window is computed and while the engine is stopped. When a stop ends such a wait, ``STATUS[2]`` falls one ``clk`` cycle after ``STATUS.running``. ``FLAGS`` and ``UNCONVERGED`` bits are cleared by writing 1; a write of 0 to a bit leaves it as it is. ``COUPLING`` entries with a source port above 23 act as disabled. Bits of a register that are not listed read 0 and are ignored on write.
 
 Reads of ``COEF`` return 0 without an error, also while the engine runs. Coefficients that were never written are unknown after power-up, so write all 960 before the first start.
 
-The window-start memory holds 48 words. Word ``3 t + m`` (m = 0 to 2) holds states ``x_(2m)`` and ``x_(2m+1)`` of tile ``t``, and word ``36 + t`` holds the held values of ports ``2 t`` and ``2 t + 1``. A write of ``START[m].low`` is kept in a staging register, and a write of ``START[m].high`` writes the whole word, with the staged low half. Write the low half first. A read of either half returns the memory word, and bits [31:27] and [63:59] read back as written. The tiles ignore those bits, and a commit writes them as 0.
+The window-start memory holds 48 words. Word ``3 t + m`` (m = 0 to 2) holds states ``x_(2m)`` and ``x_(2m+1)`` of tile ``t``, and word ``36 + t`` holds the held values of ports ``2 t`` and ``2 t + 1``. A write of ``START[m].low`` is kept in a staging register, which keeps its value through both resets, and a write of ``START[m].high`` writes the whole word, with the staged low half. Write the low half first. A read of either half returns the memory word, and bits [31:27] and [63:59] read back as written. The tiles ignore those bits, and a commit writes them as 0.
 
 Shared resources
 ----------------
@@ -383,11 +383,11 @@ Where a commit and an access meet, in the ``clk`` cycle in which the compute dom
 * A write of 1 to bit p in the cycle in which a commit sets bit p: the set wins, and bit p stays 1. Bits that the write clears and the commit does not set are cleared.
 * A write of 1 to bit p that is carried out one cycle or more after the commit clears it; one carried out before the commit's cycle is followed by the set.
 * A read in the cycle in which a commit sets bits returns the value from before that commit; the next read returns the bits set.
-* A commit and a write to ``FLAGS`` in the same cycle act on ``FLAGS`` as before and do not touch ``UNCONVERGED``, and a write to ``UNCONVERGED`` does not touch ``FLAGS``.
+* A write of 1 to a bit of ``FLAGS`` in the cycle in which a commit sets that bit leaves it set, as for ``UNCONVERGED``. A write to ``FLAGS`` does not touch ``UNCONVERGED``, and a write to ``UNCONVERGED`` does not touch ``FLAGS``.
 
 After a reset:
 
-* Compute reset (``rst_n``): ``UNCONVERGED`` reads 0 until the next commit that is not converged. The register is cleared by the third ``clk`` edge after ``rst_n`` falls, as every register of the compute domain is, so a commit in the first two edges can still set bits. An access that starts in the first ``pclk`` cycle after ``rst_n`` rises ends with ``apb_pslverr`` and has no effect, as for every register; one that starts three ``pclk`` cycles or more after it is served, and a read returns 0.
+* Compute reset (``rst_n``): ``UNCONVERGED`` reads 0 until the next commit that is not converged. The register is cleared by the third ``clk`` edge after ``rst_n`` falls, as every register of the top's compute domain is (the tiles' registers one edge later), so a commit in the first two edges can still set bits. An access that starts in the first ``pclk`` cycle after ``rst_n`` rises ends with ``apb_pslverr`` and has no effect, as for every register; one that starts three ``pclk`` cycles or more after it is served, and a read returns 0.
 * APB reset (``presetn``) alone: ``UNCONVERGED`` keeps its bits, and a run goes on setting them. An access that starts in the first ``pclk`` cycle after ``presetn`` rises is served normally, and a read returns the bits as they stand. A write in progress when ``presetn`` falls may or may not take effect.
 
 Tile link
@@ -405,15 +405,15 @@ Each tile is joined to the top by one point-to-point link, registered at both en
    * - ``ld_valid``, ``ld_kind``, ``ld_index``, ``ld_data``
      - top to tile
      - 1, 3, 7, 64
-     - load word: a coefficient (index 0 to 79), a state word (0 to 2), the held values, or the two source samples or the two interface inputs of an input bank (index bit 0)
+     - load word, by kind: 0 a coefficient (index 0 to 79), 1 a state word (0 to 2), 2 the held values, 3 the two source samples or 4 the two interface inputs of an input bank (index bit 0)
    * - ``seq_step``, ``seq_step_index``, ``seq_bank``
      - top to tile
      - 1, 5, 1
-     - start step k, writing waveform bank b
+     - start step k, which reads input bank k mod 2 and writes waveform entry 32 b + k of bank b
    * - ``seq_read``, ``seq_read_kind``, ``seq_read_entry``
      - top to tile
      - 1, 2, 6
-     - read request: exchange from memory, exchange from the held values, drain, or save (state word 0 to 2, held word 3)
+     - read request, by kind: 0 exchange from memory, 1 exchange from the held values, 2 drain or 3 save (state word 0 to 2, held word 3)
    * - ``seq_commit``
      - top to tile
      - 1
@@ -429,7 +429,7 @@ Each tile is joined to the top by one point-to-point link, registered at both en
    * - ``ex_valid``, ``ex_kind``, ``ex_data``
      - tile to top
      - 1, 3, 64
-     - export word: exchange, drain, state, held or change
+     - export word, by kind: 0 exchange, 1 drain, 2 state, 3 held or 4 change
    * - ``tile_sat``
      - tile to top
      - 1
@@ -439,4 +439,6 @@ Each tile is joined to the top by one point-to-point link, registered at both en
      -
      - clock, synchronous reset, scan
 
-The codes of the kinds are in ``rtl/wre_pkg.sv``. Let E0 be the edge at which the tile captures ``seq_step``. The step lasts 39 cycles, and the change of its two ports is on ``ex`` after edge E0 + 16 without a request. A read captured at edge E is answered on ``ex`` after edge E + 2. A load word captured at E is written over the next two cycles, so the top spaces words to one tile by at least two cycles, and the last load for a step is captured by E0 - 3. The top issues at most one read a cycle, never lets an answer meet the change word, and sends coefficient loads only while stopped.
+Let E0 be the edge at which the tile captures ``seq_step``. The step lasts 10 ceil(8 / ``LANES``) + 8 cycles, plus one at three lanes (88, 48 and 39 cycles at one, two and three lanes). The change word is on ``ex`` after edge E0 + 10 ceil(2 / ``LANES``) + 6 (E0 + 26 at one lane, E0 + 16 at two or three) without a request. It carries the change magnitudes of ``y0`` and ``y1`` as 27-bit unsigned numbers in bits [26:0] and [58:32]. A read captured at edge E is answered on ``ex`` after edge E + 2. A load word captured at E is written over the next two cycles, so the top spaces words to one tile by at least two cycles, and the last load for a step is captured by E0 - 3. A state load writes the state bank that step 0 reads, so an iteration after loads starts at step 0. The top captures state loads only after the running step has ended, because the step's own state writes would overwrite an earlier load. The top issues at most one read a cycle, never lets an answer meet the change word, and sends coefficient loads only while stopped.
+
+``rst_n`` must be held low for at least one ``clk`` cycle. ``ex_valid`` falls at the first edge that samples it low, and every other flip-flop with a reset, the valid bit of every pipeline stage among them, is cleared at the next edge.
