@@ -69,7 +69,7 @@ Sign-off
 
 Run wre_engine_eco_r02 (runs/wre_engine_eco_r02_signoff.rst) signed off the ECO'd top whole: SIGNOFF PASS with 30 checks, setup +77.1 ps at SS in ``func`` (+685.7 ps in ``shift``), hold +5.35 ps at FF in both modes, 110.93 mW at TT and 0 DRC violations, with 30 of 30 of sign-off's mutants caught. DRC passed on a second draw of windows too. On the same layout the project's own checks pass: the scan shift through all 99 chains and the four-state reset run (``make wre_engine_eco-gate``), the layout targets, flat timing (setup +55.3 ps, hold +5.7 ps), the drop split and the keep-out rating (``make wre_engine_eco-checks``), the routed equivalence (``make wre_engine_eco-routed-equiv``) and the hand-off checks (``make handoff-eco-check``).
 
-Release 1.1's testbench, run unchanged on the patched RTL by ``make eco-frozen-bench``, passes 4 of its 5 runs. Its workload run fails, because it expects an access to 0x001C to end with an error, and that miss is listed in signoff/pending as ``eco-frozen-bench.workload``. The target fails on a miss that is not listed, and on a listed run that passes.
+Release 1.1's testbench, run unchanged on the patched RTL by ``make eco-frozen-bench``, passes 4 of its 5 runs. Its workload run holds the workload, backpressure, restart and reconfig tests, in that order, and ends at the first failure. It fails at the first access of reconfig, because the testbench expects a write to 0x001C to end with ``apb_pslverr`` and release 1.2 serves ``UNCONVERGED`` there. That miss is listed in signoff/pending as ``eco-frozen-bench.workload``. tests/eco_frozen_bench.py holds the failing test and the verdict line that it expects of each listed run, and passes the run only when both match. The target fails on any other verdict, on a miss that is not listed and on a listed run that passes. ``make eco-frozen-bench-fault`` must see it fail with an empty list of misses, and on a copy of the patched RTL whose ``STATUS`` never reports results pending, which fails the backpressure test. Because the run ends at 0x001C, the rest of reconfig (configuration refused while running, and changed between runs) never runs in the frozen bench.
 
 Where to look next:
 

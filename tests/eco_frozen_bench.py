@@ -12,6 +12,15 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ROW = "eco-frozen-bench."
 
+# Expected verdicts of listed runs, by run name: the test that fails and the
+# run's verdict line from tb/run.sh. The verdict names the run's whole test
+# list, so the failing test is read from the run's own log.
+EXPECTED = {
+    "workload": ("reconfig",
+                 "FAIL (exit 0): BENCH FAIL workload,backpressure,restart,reconfig: "
+                 "access of 001c (write 1) ended with apb_pslverr 0, expected 1 (engine ENGINE_STOPPED)"),
+}
+
 
 # Read the listed misses of the frozen bench, by run name
 def listed_misses(path):
@@ -24,6 +33,21 @@ def listed_misses(path):
             if words and words[0].startswith(ROW):
                 misses[words[0][len(ROW):]] = words[1].strip() if len(words) > 1 else ""
     return misses
+
+
+# Find the test that was running at the run's BENCH FAIL line
+def failing_test(path):
+    if not os.path.exists(path):
+        return None
+    test = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("BENCH FAIL"):
+                return test
+            match = re.match(r"\[[\d.]+ ns\] \S+: test (\S+)$", line)
+            if match:
+                test = match.group(1)
+    return None
 
 
 # Lay out a copy of the project with the frozen tb/ and the patched rtl/
@@ -76,10 +100,21 @@ def main():
         return 2
     misses = listed_misses(args.pending)
     failures = 0
+    listed = 0
     for name, verdict in results.items():
         failed = verdict != "PASS"
         if failed and name in misses:
-            print(f"MISS  {name}: {verdict}, listed: {misses[name]}")
+            test = failing_test(os.path.join(work, "build", name + ".log"))
+            if name not in EXPECTED:
+                print(f"FAIL  {name}: {verdict}, listed, but the script holds no expected verdict for it")
+                failures += 1
+            elif (test, verdict) != EXPECTED[name]:
+                print(f"FAIL  {name}: test {test or '(none found in its log)'}, {verdict}")
+                print(f"      unexpected verdict, the listed miss is test {EXPECTED[name][0]}, {EXPECTED[name][1]}")
+                failures += 1
+            else:
+                print(f"MISS  {name}: test {test}, {verdict}, listed: {misses[name]}")
+                listed += 1
         elif failed:
             print(f"FAIL  {name}: {verdict}, not listed in {os.path.relpath(args.pending, ROOT)}")
             failures += 1
@@ -91,7 +126,6 @@ def main():
     for name in sorted(set(misses) - set(results)):
         print(f"FAIL  {name} is listed but the bench has no such run")
         failures += 1
-    listed = sum(1 for name, verdict in results.items() if verdict != "PASS" and name in misses)
     passed = sum(1 for verdict in results.values() if verdict == "PASS")
     verdict = "FAIL" if failures else "PASS"
     print(f"FROZEN BENCH {verdict}: {passed} passed, {listed} listed misses, {failures} unexpected")
