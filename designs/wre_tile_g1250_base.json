@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload,backpressure,restart,reconfig +seed=1 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=stop,reset_compute,unconverged,unconverged_clear,unconverged_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=saturate,margins +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=saturate,margins,last_iteration +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ]
