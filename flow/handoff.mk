@@ -10,10 +10,10 @@ HANDOFF_KEEPOUT_UM := 40
 HANDOFF_MODES := func shift
 HANDOFF_REUSE_FLAT ?=
 
-# Committed views of release 1.1, and of release 1.3 at the 1.25 GHz grade
+# Committed views of release 1.1, and of release 1.4 at the 1.25 GHz grade
 HANDOFF_VIEWS := views
 ifeq ($(GRADE),g1250)
-HANDOFF_VIEWS := views/1.3
+HANDOFF_VIEWS := views/1.4
 else ifneq ($(GRADE),)
 HANDOFF_VIEWS = $(error no committed views are named for the speed grade $(GRADE))
 endif

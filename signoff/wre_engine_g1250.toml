@@ -1,4 +1,4 @@
-# Engine top level, speed grade 1.25 GHz, with the function of release 1.2
+# Engine top level, speed grade 1.25 GHz
 include = "signoff/wre_engine_g1250.limits.toml"
 name = "wre_engine_g1250"
 design = "designs/wre_engine_g1250.json"
@@ -30,6 +30,7 @@ name = "wre_tile"
 lef = "$build/wre_tile/views/wre_tile.lef"
 gds = "$build/wre_tile/final.gds"
 lib = { slow = "$build/wre_tile/views/wre_tile_ss.lib", typical = "$build/wre_tile/views/wre_tile_tt.lib", fast = "$build/wre_tile/views/wre_tile_ff.lib" }
+report = "build/signoff/wre_tile_g1250/report.json"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -103,23 +104,23 @@ max = 1042.7
 
 # Hand-off views of the grade, committed and rebuilt by make GRADE=g1250 handoff
 [[rebuilt]]
-committed = "views/1.3/wre_engine.lef"
+committed = "views/1.4/wre_engine.lef"
 built = "$build/handoff/wre_engine.lef"
 
 [[rebuilt]]
-committed = "views/1.3/wre_engine_ss.lib"
+committed = "views/1.4/wre_engine_ss.lib"
 built = "$build/handoff/wre_engine_ss.lib"
 
 [[rebuilt]]
-committed = "views/1.3/wre_engine_ff.lib"
+committed = "views/1.4/wre_engine_ff.lib"
 built = "$build/handoff/wre_engine_ff.lib"
 
 [[rebuilt]]
-committed = "views/1.3/wre_engine.func.sdc"
+committed = "views/1.4/wre_engine.func.sdc"
 built = "$build/handoff/wre_engine.func.sdc"
 
 [[rebuilt]]
-committed = "views/1.3/wre_engine.shift.sdc"
+committed = "views/1.4/wre_engine.shift.sdc"
 built = "$build/handoff/wre_engine.shift.sdc"
 
 # The top is fed at the chip's bumps over the macro (doc/integration.rst)
