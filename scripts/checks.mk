@@ -79,8 +79,17 @@ flat-timing:
 	  --slow-libs $(call flat_libs,SLOW) --fast-libs $(call flat_libs,FAST) \
 	  --tile-netlist $(TILE_DIR)/final.v --tile-spef $(TILE_DIR)/final.spef \
 	  --top-netlist $(TOP_DIR)/final.v --top-spef $(TOP_DIR)/final.spef \
-	  --top-report $(TOP_REPORT) --tile-report $(TILE_SIGNOFF)/report.json \
+	  --top-report $(TOP_REPORT) --tile-report $(TILE_SIGNOFF)/report.json --clock-suffix=$(FLAT_CLOCK_SUFFIX) \
 	  | tee $(CHECKS_DIR)/flat_timing.log
+
+# Flat timing of the grade's layouts at the base clock, against the grade's
+# sign-off runs at that clock: make GRADE=g1250 base-flat-timing
+FLAT_CLOCK_SUFFIX = $(GRADE_SUFFIX)
+
+.PHONY: base-flat-timing
+base-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_CLOCK_SUFFIX= TILE_CONFIG=$(TILE_CONFIG)_base \
+	  TOP_CONFIG=$(TOP_CONFIG)_base CHECKS_DIR=$(BUILD)/checks_base
 
 # Static IR drop of both levels against their shares of the rail, from
 # sign-off reports of the routed layouts

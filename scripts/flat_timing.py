@@ -11,9 +11,10 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Constraints of the speed grade that the Makefile exports, if any
+# Constraints of the speed grade that the Makefile exports, if any, unless
+# --clock-suffix names another grade's
 GRADE_SUFFIX = f"_{os.environ['GRADE']}" if os.environ.get("GRADE") else ""
-MODES = {mode: f"constraints/wre_engine{GRADE_SUFFIX}.{mode}.sdc" for mode in ("func", "shift")}
+MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 VIEWS = ("flat", "abstract")
 
@@ -23,7 +24,7 @@ def run_session(args, view, mode, corner):
     env = dict(os.environ, VIEW=view, MODE=mode, CORNER=corner, LIBS=" ".join(libs),
                TOP_NETLIST=args.top_netlist, TOP_SPEF=args.top_spef,
                TILE_NETLIST=args.tile_netlist, TILE_SPEF=args.tile_spef,
-               SDC=os.path.join(ROOT, MODES[mode]), OUT=args.out)
+               SDC=os.path.join(ROOT, f"constraints/wre_engine{args.clock_suffix}.{mode}.sdc"), OUT=args.out)
     log = os.path.join(args.out, f"{view}.{mode}.{corner}.log")
     command = ["sta", "-threads", str(args.threads), "-no_init", "-exit",
                os.path.join(ROOT, "scripts", "flat_timing.tcl")]
@@ -73,6 +74,8 @@ def main():
     parser.add_argument("--top-report", help="the top's sign-off report.json, for its own slack")
     parser.add_argument("--tile-report", help="the tile's sign-off report.json, for its own slack")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock-suffix", default=GRADE_SUFFIX,
+                        help="suffix of the top's constraints, empty for the base clock")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=list(MODES))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=2)
