@@ -107,3 +107,8 @@ Mutants and coverage
 With the patched bench, ``make eco-mutants`` catches 27 of 30 mutants and sets 3 aside as equivalent, with their reasons in tests/eco_mutants.py: a constant bit that the mutant leaves as it is, and an inverted or always-true capture enable of the window sequencer's 24 capture flops. The flags that those flops copy hold from the cycle before the decision until the next window's iteration start, at least 8 cycles after the commit is reported, so any copy taken in that span names the same ports. A scratch copy of the RTL with those invariants asserted passed all five runs. ``make eco-coverage`` reaches every point on the added lines, and in the changed modules: ``wre_csr`` 73 of 73 lines, 70 of 70 branches and 95.2% of toggles, ``wre_window_seq`` 90 of 90 lines, 137 of 138 branches and 94.1% of toggles, and ``wre_conv_check`` 99.9% of toggles.
 
 Earlier, with the frozen bench as a stand-in, 1 of 30 mutants was caught. A bench that runs the weakened check (it prints BENCH PASS without checking) left 3 of 3 mutants alive and the script exited 1, as it must.
+
+Release 1.4 sources
+-------------------
+
+``eco/iter_cycles.patch`` makes the window sequencer count the last iteration before a wait for source words or a stop into ``ITER_CYCLES``, and ``eco/tb_iter_cycles.patch`` adds the testbench test ``last_iteration`` to the saturate run. Only the speed grade's build applies them, after the patches above (``make GRADE=g1250 eco-sources``, into ``build/g1250/eco/src``), and its top is laid out anew from them (doc/releases.rst, Release 1.4). Release 1.2's sources in ``build/eco/src`` and its ECO stay as described above.
