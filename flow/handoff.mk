@@ -18,6 +18,10 @@ else ifneq ($(GRADE),)
 HANDOFF_VIEWS = $(error no committed views are named for the speed grade $(GRADE))
 endif
 
+# Suffix of the constraints that the views are evaluated under: the grade's,
+# or the base clock's for base-handoff-sdc below
+HANDOFF_CLOCK_SUFFIX = $(GRADE_SUFFIX)
+
 HANDOFF_SMALL := wre_engine.lef wre_engine_ss.lib wre_engine_ff.lib wre_engine.func.sdc wre_engine.shift.sdc
 HANDOFF_LARGE := wre_engine.gds wre_engine.v wre_engine.spef wre_tile.spef
 HANDOFF_RECORDINGS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).slow.tcl $(HANDOFF_DIR)/sdc/$(mode).fast.tcl)
@@ -26,7 +30,7 @@ HANDOFF_RECORDINGS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode)
 # port-budget procedures of sign-off, so that file counts as an input too.
 HANDOFF_INPUTS := $(HANDOFF_TOP_DIR)/final.def $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/final.spef \
   $(HANDOFF_TOP_DIR)/final.gds $(wre_tile_DIR)/final.def $(wre_tile_DIR)/final.v $(wre_tile_DIR)/final.spef \
-  $(foreach mode,$(HANDOFF_MODES),constraints/wre_engine$(GRADE_SUFFIX).$(mode).sdc) /opt/signoff/sdc.tcl \
+  $(foreach mode,$(HANDOFF_MODES),constraints/wre_engine$(HANDOFF_CLOCK_SUFFIX).$(mode).sdc) /opt/signoff/sdc.tcl \
   flow/handoff.mk flow/handoff_sdc.tcl flow/handoff_sdc_write.tcl flow/handoff_lef.tcl flow/handoff_model.tcl \
   flow/handoff_model_calibrate.py scripts/model_figures.tcl scripts/check_models.py flow/handoff_gds.py
 HANDOFF_TOP_SETTINGS := PICTURE_LEFS SLOW_LIB_FILES FAST_LIB_FILES GDS_ALLOW_EMPTY MAX_ROUTING_LAYER
@@ -76,14 +80,14 @@ $(HANDOFF_RECORDINGS): $(HANDOFF_DIR)/sdc/%.tcl: $(HANDOFF_DIR)/handoff.key
 	else libs="$(call flow_value,wre_engine,FAST_LIB_FILES)"; fi; \
 	HANDOFF_LEFS="$(call flow_value,wre_engine,PICTURE_LEFS)" HANDOFF_LIBS="$$libs" \
 	HANDOFF_DEF=$(HANDOFF_TOP_DIR)/final.def HANDOFF_SPEF=$(HANDOFF_TOP_DIR)/final.spef \
-	HANDOFF_SDC=constraints/wre_engine$(GRADE_SUFFIX).$$mode.sdc HANDOFF_CORNER=$$corner HANDOFF_OUT=$@ \
+	HANDOFF_SDC=constraints/wre_engine$(HANDOFF_CLOCK_SUFFIX).$$mode.sdc HANDOFF_CORNER=$$corner HANDOFF_OUT=$@ \
 	  $(OPENROAD) -exit -no_init -threads 1 flow/handoff_sdc.tcl > $(basename $@).log 2>&1 \
 	  || { tail -n 20 $(basename $@).log; exit 1; }
 	grep '^handoff sdc' $(basename $@).log
 
 # Plain constraints, with the budgets counted from the clock ports
 $(HANDOFF_DIR)/wre_engine.%.sdc: $(HANDOFF_DIR)/sdc/%.slow.tcl $(HANDOFF_DIR)/sdc/%.fast.tcl
-	HANDOFF_SLOW=$(word 1,$^) HANDOFF_FAST=$(word 2,$^) HANDOFF_SOURCE=constraints/wre_engine$(GRADE_SUFFIX).$*.sdc \
+	HANDOFF_SLOW=$(word 1,$^) HANDOFF_FAST=$(word 2,$^) HANDOFF_SOURCE=constraints/wre_engine$(HANDOFF_CLOCK_SUFFIX).$*.sdc \
 	HANDOFF_TITLE="Engine top, $* mode, evaluated on $(handoff_origin)" HANDOFF_OUT=$@ \
 	  tclsh flow/handoff_sdc_write.tcl
 
@@ -136,7 +140,8 @@ handoff_check_env = HANDOFF_DIR=$(HANDOFF_DIR) TECH_LEF="$(call flow_value,wre_e
   TOP_SLOW_LIBS="$(call flow_value,wre_engine,SLOW_LIB_FILES)" TOP_FAST_LIBS="$(call flow_value,wre_engine,FAST_LIB_FILES)" \
   TOP_LAYER="$$($(call flow,wre_engine,print-MAX_ROUTING_LAYER) | cut -d: -f2- | tr -d ' ')" \
   GDS_EMPTY="$$($(call flow,wre_engine,print-GDS_ALLOW_EMPTY) | cut -d: -f2- | sed 's/^ *//')" \
-  CHECK_THREADS=$(HANDOFF_THREADS) CHECK_JOBS=$(HANDOFF_JOBS) HANDOFF_REUSE_FLAT=$(HANDOFF_REUSE_FLAT)
+  CHECK_THREADS=$(HANDOFF_THREADS) CHECK_JOBS=$(HANDOFF_JOBS) HANDOFF_REUSE_FLAT=$(HANDOFF_REUSE_FLAT) \
+  CLOCK_SUFFIX=$(HANDOFF_CLOCK_SUFFIX)
 
 handoff-lef-check handoff-gds-check handoff-netlist-check handoff-model-check handoff-sdc-check: \
   handoff-%-check:
@@ -155,3 +160,21 @@ handoff-faults:
 handoff-pins:
 	test "$(GRADE)" = g1250 || { echo "handoff-pins compares the g1250 grade's pins; run it with GRADE=g1250"; exit 2; }
 	python3 tests/lef_pins_equal.py views/1.2/wre_engine.lef $(HANDOFF_DIR)/wre_engine.lef
+
+# Constraints of the grade's layout at the base clock of 1.11 GHz, for a chip
+# that runs release 1.4 there: make GRADE=g1250 base-handoff-sdc, then
+# base-handoff-sdc-check and base-handoff-sdc-commit (into views/1.4/base)
+HANDOFF_BASE_DIR = $(BUILD)/handoff_base
+HANDOFF_BASE_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE_DIR)/wre_engine.$(mode).sdc)
+handoff_base = $(MAKE) --no-print-directory HANDOFF_CLOCK_SUFFIX= HANDOFF_DIR=$(HANDOFF_BASE_DIR) $(1)
+
+.PHONY: base-handoff-sdc base-handoff-sdc-check base-handoff-sdc-commit
+base-handoff-sdc:
+	$(call handoff_base,$(HANDOFF_BASE_SDC))
+
+base-handoff-sdc-check: base-handoff-sdc
+	$(call handoff_base,handoff-sdc-check)
+
+base-handoff-sdc-commit: base-handoff-sdc
+	mkdir -p $(HANDOFF_VIEWS)/base
+	cp $(HANDOFF_BASE_SDC) $(HANDOFF_VIEWS)/base/

@@ -88,7 +88,7 @@ sdc)
     for mode in ${HANDOFF_MODES:-func shift}; do need "${sdc//MODE/$mode}"; done
     reuse=()
     [ -n "${HANDOFF_REUSE_SOURCE:-}" ] && reuse=(--reuse-source)
-    python3 scripts/check_sdc.py --source constraints/wre_engine${GRADE:+_$GRADE}.MODE.sdc --plain "$sdc" \
+    python3 scripts/check_sdc.py --source constraints/wre_engine${CLOCK_SUFFIX-${GRADE:+_$GRADE}}.MODE.sdc --plain "$sdc" \
       --modes ${HANDOFF_MODES:-func shift} --lefs $TOP_LEFS --slow-libs $TOP_SLOW_LIBS \
       --fast-libs $TOP_FAST_LIBS --def "$TOP_DEF" --spef "${TOP_DEF%.def}.spef" --work "$work/sdc" \
       --jobs $((2 * jobs)) --threads 1 "${reuse[@]}"

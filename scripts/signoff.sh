@@ -46,6 +46,7 @@ signoff_lane() {
       wre_engine) wait_for handoff checks ;;
       wre_engine_eco) wait_for handoff-eco checks ;;
       wre_engine_g1250) wait_for handoff-g1250 checks ;;
+      wre_engine_g1250_base) wait_for handoff-g1250-base checks ;;
     esac
     step "$config-whole" signoff run -j "$jobs" $args signoff/$config.toml
     touch "$STEPS_LOG/$config-whole.done"
@@ -62,6 +63,8 @@ checks_lane() {
   touch "$STEPS_LOG/handoff-eco.done"
   step handoff-g1250 make GRADE=g1250 THREADS="$threads" handoff
   touch "$STEPS_LOG/handoff-g1250.done"
+  step handoff-g1250-base make GRADE=g1250 THREADS="$threads" base-handoff-sdc
+  touch "$STEPS_LOG/handoff-g1250-base.done"
 
   # Hand-off views against the layouts, and release 1.2's pins against 1.1's
   step handoff-check make THREADS="$threads" handoff-check
@@ -69,6 +72,7 @@ checks_lane() {
   step handoff-eco-pins make handoff-eco-pins
   step handoff-g1250-check make GRADE=g1250 THREADS="$threads" handoff-check
   step handoff-g1250-pins make GRADE=g1250 handoff-pins
+  step handoff-g1250-base-check make GRADE=g1250 THREADS="$threads" base-handoff-sdc-check
 
   # Scan chains and the reset check on the routed netlists, and the frozen
   # testbench on release 1.2's RTL
@@ -100,6 +104,8 @@ checks_lane() {
   wait_for wre_engine_g1250-whole signoff
   step checks-g1250 make GRADE=g1250 CHECK_THREADS=4 checks
   step memory-clocks-g1250 make GRADE=g1250 memory-clocks
+  wait_for wre_engine_g1250_base-whole signoff
+  step flat-g1250-base make GRADE=g1250 CHECK_THREADS=4 base-flat-timing
   lane_counts checks
 }
 
