@@ -52,6 +52,23 @@ wre_engine_g1250,step_time_ns,31.2
 wre_engine_g1250,synth_cells,25834
 wre_engine_g1250,timed_endpoints,37408
 wre_engine_g1250,wire_length_um,656556
+wre_engine_g1250_base,bench_compute_end_ns,26225
+wre_engine_g1250_base,bench_compute_start_ns,12203
+wre_engine_g1250_base,bench_iteration_cycles,1286
+wre_engine_g1250_base,bench_step_cycles,39
+wre_engine_g1250_base,cell_area_um2,6835.88
+wre_engine_g1250_base,core_area_um2,86549.4
+wre_engine_g1250_base,die_area_um2,93288.7
+wre_engine_g1250_base,excepted_endpoints,352
+wre_engine_g1250_base,exceptions,13
+wre_engine_g1250_base,hold_slack_ns,0.005094
+wre_engine_g1250_base,max_delays_ns,0.9
+wre_engine_g1250_base,period_ns,0.9009
+wre_engine_g1250_base,power_mw,113.22
+wre_engine_g1250_base,setup_slack_ns,0.097722
+wre_engine_g1250_base,synth_cells,25834
+wre_engine_g1250_base,timed_endpoints,37408
+wre_engine_g1250_base,wire_length_um,656556
 wre_tile,bench_compute_end_ns,26225
 wre_tile,bench_compute_start_ns,12203
 wre_tile,bench_iteration_cycles,1286
