@@ -90,6 +90,16 @@ reason = "asynchronous reset pins, released through two-flop reset synchronizers
 figure = "power_mw"
 max = 176.3
 
+# Constraint views of the grade's layout at the base clock, committed and
+# rebuilt by make GRADE=g1250 base-handoff-sdc; the other views are the grade's
+[[rebuilt]]
+committed = "views/1.4/base/wre_engine.func.sdc"
+built = "$build/handoff_base/wre_engine.func.sdc"
+
+[[rebuilt]]
+committed = "views/1.4/base/wre_engine.shift.sdc"
+built = "$build/handoff_base/wre_engine.shift.sdc"
+
 # The top is fed at the chip's bumps over the macro (doc/integration.rst)
 [power]
 # The workload configures over APB at 100 MHz and is measured from the first
