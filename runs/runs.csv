@@ -83,3 +83,17 @@ wre_ci_c660646,2026-12-25,all,ci,,,,,,,,,.ci/run on a fresh clone of c660646 wit
 wre_tile_g1250_drc_seed2,2026-12-25,wre_tile_g1250,signoff,,,,,0,,,,signoff --only drc --seed 2 on the grade tile 9ab4b5c6: 0 violations on 36 of 48 windows
 wre_engine_g1250_drc_seed2,2026-12-25,wre_engine_g1250,signoff,,,,,0,,,,signoff --only drc --seed 2 on the grade top a297375d: 0 violations on 191 of 952 windows
 wre_signoff_463c702,2026-12-25,all,signoff,,,,,,,,,make signoff on a fresh clone of 463c702 with an empty HOME: 39 passed 0 failed in 188.7 min; all five whole sign-offs SIGNOFF PASS (28 31 32 28 31 checks) and every layout rebuilt byte for byte; ran beside the c660646 landing checks and two release runs
+wre_r14_layout,2026-12-25,wre_engine_g1250,route,-1.5,-1.5,5.9,,0,,,,release 1.4: the grade's top laid out anew from synthesis with eco/iter_cycles.patch; flow figures carry the 30 ps port margin; ECO stage took 4 hold buffers out; 6443 hold buffers; top 18d1f70f and tile 9ab4b5c6 rebuilt byte for byte
+wre_tile_g1250_r14,2026-12-25,wre_tile_g1250,signoff,73.7,0,6.9,0,0,2415.6,14187,8.06,whole sign-off of the grade tile 9ab4b5c6 early in release 1.4's work: SIGNOFF PASS 29 checks; its bench ran before eco/tb_iter_cycles.patch was final
+wre_engine_g1250_r14,2026-12-25,wre_engine_g1250,signoff,28.3,0,5.1,0,0,6835.9,51928,122.28,signoff run --record on release 1.4's top 18d1f70f at 1.25 GHz: SIGNOFF PASS 31 checks incl. frozen levels goals rebuilt; step 31.2 ns and iteration 1028.8 ns; IR 0.887%; bench 43 s
+wre_tile_g1250_base_r14,2026-12-25,wre_tile_g1250_base,signoff,137.9,0,6.9,0,0,2415.6,14187,7.43,signoff run --record on the grade tile 9ab4b5c6 at 1.11 GHz (wre_tile.limits.toml): SIGNOFF PASS 28 checks
+wre_engine_g1250_base_r14,2026-12-25,wre_engine_g1250_base,signoff,97.7,0,5.1,0,0,6835.9,51928,113.22,signoff run --record on release 1.4's top 18d1f70f at 1.11 GHz (wre_engine.limits.toml): SIGNOFF PASS 30 checks incl. frozen levels goals; IR 0.805%
+wre_tile_g1250_release_r14,2026-12-25,wre_tile_g1250,signoff,73.7,0,6.9,0,0,2415.6,14187,8.06,signoff run --release on the grade tile 9ab4b5c6 at 6621c8d: SIGNOFF PASS 29 checks incl. record
+wre_tile_g1250_base_release_r14,2026-12-25,wre_tile_g1250_base,signoff,137.9,0,6.9,0,0,2415.6,14187,7.43,signoff run --release on the grade tile 9ab4b5c6 at 1.11 GHz at 2daddfd: SIGNOFF PASS 29 checks incl. record
+wre_ci_65cf6f8,2026-12-25,all,ci,,,,,,,,,.ci/run on a fresh clone of 65cf6f8 with an empty HOME: 28 passed 0 failed in 85.2 min beside release sign-offs (load 9 to 16 on 15 cores; CI at nice 5); the 12 steps of release 1.4 took 2075 s of the 5101 s of steps
+wre_engine_g1250_r14_drc_seed2,2026-12-25,wre_engine_g1250,signoff,,,,,0,,,,signoff --only drc --seed 2 on release 1.4's top 18d1f70f: 0 violations on 191 of 952 windows
+wre_engine_g1250_release_r14,2026-12-25,wre_engine_g1250,signoff,28.3,0,5.1,0,0,6835.9,51928,122.28,signoff run --release on release 1.4's top 18d1f70f at e085411: SIGNOFF PASS 32 checks incl. frozen levels goals rebuilt record
+wre_r14_ir_keepout,2026-12-25,all,signoff,,,,,,,,,make GRADE=g1250 ir-split keepout-rating on release 1.4 (top 18d1f70f): IR SPLIT PASS (VDD 0.123% + 0.887% = 1.010%; VSS 0.106% + 0.813% = 0.919%); keep-out 95.6% and 93.8% of the warmest position
+wre_engine_g1250_base_release_r14,2026-12-25,wre_engine_g1250_base,signoff,97.7,0,5.1,0,0,6835.9,51928,113.22,signoff run --release on release 1.4's top 18d1f70f at 1.11 GHz at e085411: SIGNOFF PASS 32 checks incl. frozen levels goals rebuilt (views/1.4/base) record
+wre_r14_flat,2026-12-25,all,signoff,22.55,0,5.83,,,,,,make GRADE=g1250 flat-timing on release 1.4 (top 18d1f70f and tile 9ab4b5c6): FLAT TIMING PASS; top ends +22.55 ps and tile ends +50.18 ps at SS; hold +5.83 ps at FF
+wre_r14_flat_base,2026-12-25,all,signoff,97.6,0,5.83,,,,,,make GRADE=g1250 base-flat-timing on release 1.4 under the 1.11 GHz constraints: FLAT TIMING PASS; tile ends +97.60 ps and top ends +115.43 ps at SS; hold +5.83 ps at FF
