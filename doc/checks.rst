@@ -12,7 +12,7 @@ You run every check from the project's root once both levels are routed and sign
 
    make BUILD=DIR checks
 
-With ``GRADE=g1250`` every check reads the 1.25 GHz grade in build/g1250, with the grade's constraints, limits files and sign-off runs (build/signoff/LEVEL_g1250/). ``DIR`` is the build folder that holds ``wre_tile/`` and ``wre_engine/`` (with ``final.def``, ``final.v`` and ``final.spef``, the floorplan record ``floorplan/floorplan.txt`` and, for the tile, ``views/``) and ``signoff/LEVEL/report.json`` from each level's sign-off run. Each check prints ``PASS`` or ``FAIL`` for every item and logs to ``DIR/checks/``. It exits with 1 when an item fails and with 2 when it cannot judge: a missing or unreadable file, a layout without wires, a netlist that does not link, nets without parasitics, or a report without the figure it needs. Every timing session runs on ``CHECK_THREADS`` (2) threads, with at most ``CHECK_JOBS`` (2) sessions at once.
+With ``GRADE=g1250`` every check reads the 1.25 GHz grade in build/g1250, with the grade's constraints, limits files and sign-off runs (build/signoff/LEVEL_g1250/). ``make GRADE=g1250 base-flat-timing`` runs the flat timing of the grade's layouts under the 1.11 GHz constraints instead, against the runs build/signoff/LEVEL_g1250_base/, in build/g1250/checks_base/. ``DIR`` is the build folder that holds ``wre_tile/`` and ``wre_engine/`` (with ``final.def``, ``final.v`` and ``final.spef``, the floorplan record ``floorplan/floorplan.txt`` and, for the tile, ``views/``) and ``signoff/LEVEL/report.json`` from each level's sign-off run. Each check prints ``PASS`` or ``FAIL`` for every item and logs to ``DIR/checks/``. It exits with 1 when an item fails and with 2 when it cannot judge: a missing or unreadable file, a layout without wires, a netlist that does not link, nets without parasitics, or a report without the figure it needs. Every timing session runs on ``CHECK_THREADS`` (2) threads, with at most ``CHECK_JOBS`` (2) sessions at once.
 
 .. list-table::
    :header-rows: 1

@@ -565,3 +565,77 @@ The abstract's pins are those of release 1.2, shape for shape (``python3 tests/l
      - +0.28 (``res_data[5]``)
 
 The model's hold check at ``res_ready`` asked 10.97 ps more at SS than the flat timing, more than the check allows, and is set to the flat figure like the checks that ask less (flow/handoff_model_calibrate.py). The figures come from runs wre_engine_g1250_signoff and wre_g1250_flat (runs/wre_g1250_closure.rst).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ``ITER_CYCLES`` counting the last iteration before the engine waits for source words or stops. A committed iteration reads 1,261 cycles at three lanes whether or not another follows, where releases 1.2 and 1.3 read 0 after one window of one iteration (doc/interface.rst, Throughput). Nothing else in the register map or the behaviour changes. The tile is release 1.3's, and the top is laid out anew in the same outline with the same pins, pin order, supply straps and keep-out, so a chip floorplan of release 1.2 or 1.3 takes it unchanged. It is signed off at 1.25 GHz and at 1.11 GHz, so it replaces release 1.2 as well as release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - ``clk`` in function
+     - 1.25 GHz
+     - 1.25 GHz or 1.11 GHz, each with its own constraint views
+   * - ``ITER_CYCLES`` after the last iteration before a wait or a stop
+     - that iteration left out (0 after one window of one iteration)
+     - counted, 1,261 cycles for a committed iteration
+   * - mean ``clk`` arrival at the port registers
+     - 361 ps at SS and 216 ps at FF
+     - 374 ps at SS and 228 ps at FF
+   * - scan chains 1 to 14 (top, ``clk``)
+     - 475 or 476 flip-flops
+     - 475 or 476 flip-flops; chains 4, 7, 11 and 14 hold 476 and pass a bit through unchanged, the others invert it (``make GRADE=g1250 gate`` lists each chain)
+   * - cells at the top
+     - 51,169
+     - 51,928
+   * - power at TT, computing
+     - 122.10 mW
+     - 122.28 mW at 1.25 GHz, 113.22 mW at 1.11 GHz
+   * - setup at SS, hold at FF (top)
+     - +43.2 ps, +7.6 ps
+     - +28.3 ps, +5.1 ps at 1.25 GHz; +97.7 ps, +5.1 ps at 1.11 GHz
+   * - hand-off views
+     - views/1.3/, from ``final.def`` sha256 a297375d and tile 9ab4b5c6
+     - views/1.4/, from ``final.def`` sha256 18d1f70f and tile 9ab4b5c6, built by ``make GRADE=g1250 handoff`` into ``build/g1250/handoff/``; for 1.11 GHz, the constraints in views/1.4/base/ (``make GRADE=g1250 base-handoff-sdc``) with the other views of views/1.4/
+
+The Liberty models hold the macro's arcs, which do not depend on the clock's period, so they serve at both clocks. The constraint views count the port budgets from the routed layout's clock arrivals, so at 1.11 GHz use those of views/1.4/base/, whose budgets are release 1.2's shares of the 900.9 ps period. The abstract's pins are those of release 1.2, shape for shape (``make GRADE=g1250 handoff-pins``). ``make GRADE=g1250 handoff-check`` runs every check of the views on release 1.4's, and its model comparison gives:
+
+.. list-table:: Models against the flat timing, ``make GRADE=g1250 handoff-check`` on the views of release 1.4 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Arcs
+     - Worst at SS, flat and model
+     - Largest gap at SS
+     - Worst at FF, flat and model
+     - Largest gap at FF
+   * - setup
+     - 214
+     - 59.36 and 59.40
+     - -0.11 (``src_data[41]``)
+     - 23.65 and 23.64
+     - -0.07 (``scan_in[11]``)
+   * - hold
+     - 214
+     - 306.10 and 306.10
+     - -4.83 (``res_ready``)
+     - 189.33 and 189.38
+     - -0.96 (``res_ready``)
+   * - clock-to-output, late
+     - 199
+     - 711.87 and 711.98
+     - -0.66 (``scan_out[21]``)
+     - 429.36 and 429.64
+     - -0.41 (``scan_out[32]``)
+   * - clock-to-output, early
+     - 199
+     - 161.70 and 161.64
+     - +0.69 (``res_data[19]``)
+     - 90.97 and 90.98
+     - +0.34 (``scan_out[25]``)
+
+The figures come from runs wre_engine_g1250_r14 and the hand-off build of release 1.4 (runs/wre_r14_last_iteration.rst).

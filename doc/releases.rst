@@ -5,16 +5,131 @@ Every release of the Volute-WRE engine macro is signed off by ``signoff run --re
 
 .. Add each new release above the newest one.
 
+Release 1.4
+-----------
+
+Release 1.4 counts the last iteration before a wait for source words or a stop into ``ITER_CYCLES`` (doc/interface.rst, Throughput). Releases 1.2 and 1.3 folded an iteration's count into the register only when the next iteration started, so after a run of one window of one iteration it read 0. The change is eco/iter_cycles.patch, applied after eco/rtl.patch, with the testbench test ``last_iteration`` in eco/tb_iter_cycles.patch. Only the speed grade's build applies them, so ``make`` still builds releases 1.0 to 1.2 as they were.
+
+The release is laid out once, by ``make GRADE=g1250`` with release 1.3's flow, constraints and configuration. The tile's sources do not change and its layout was rebuilt byte for byte (``final.def`` sha256 9ab4b5c6). The top was laid out anew from synthesis (``final.def`` sha256 18d1f70f) and met sign-off at the first run (runs/wre_r14_last_iteration.rst). It keeps release 1.2's outline, ports, pins and pin order, so it replaces releases 1.2 and 1.3.
+
+Both levels are signed off at 1.25 GHz with the grade's limits and at 1.11 GHz with the limits of releases 1.0 to 1.2 (signoff/wre_tile_g1250_base.toml and wre_engine_g1250_base.toml, which read the 1.11 GHz constraints). ``signoff run --release`` ended in SIGNOFF PASS for all four: the tile with 29 checks at each clock (runs wre_tile_g1250_release_r14 at 6621c8d and wre_tile_g1250_base_release_r14 at 2daddfd), and the top with 32 checks at each clock, among them ``frozen`` against release 1.2's top, ``levels``, ``goals`` and the rebuilt views of views/1.4 and views/1.4/base (runs wre_engine_g1250_release_r14 and wre_engine_g1250_base_release_r14, both at e085411). Between those commits only sign-off figures, hand-off scripts and views changed. The project's own checks pass on both layouts: flat timing at both clocks (+22.55 and +97.6 ps setup, +5.83 ps hold), register-file path groups, layout targets, IR split (1.010% on ``VDD``), keep-out rating (95.6%), memory clocks, the hand-off checks, scan shift and the four-state reset check, routed equivalence, and a second DRC draw of the top. The landing checks passed on a fresh clone of 65cf6f8 (run wre_ci_65cf6f8).
+
+The LEF, Liberty and SDC views are committed in views/1.4/, and the README gives the build commands, the views' checksums and the targets table. ``make signoff`` now runs the whole sign-off of seven configurations. It has not run end to end since the grade's configurations at 1.11 GHz were added; its last run is recorded under release 1.3.
+
 Release 1.3
 -----------
 
-Release 1.3 is the 1.25 GHz speed grade of release 1.2: the same function (rtl/ with eco/rtl.patch), laid out anew at 800 ps in release 1.2's outline and with its pins, ports and pin order. No RTL change was needed. ``make GRADE=g1250`` builds it in build/g1250 from flow/wre_tile_g1250/ and flow/wre_engine_g1250/ with the grade's constraints, and runs/wre_g1250_closure.rst records the six trials that closed it.
+Release 1.3 is the 1.25 GHz speed grade of release 1.2: the same function (rtl/ with eco/rtl.patch), laid out anew at 800 ps in release 1.2's outline and with its pins, ports and pin order. No RTL change was needed. At commit 255bce6, ``make GRADE=g1250`` builds it in build/g1250 from flow/wre_tile_g1250/ and flow/wre_engine_g1250/ with the grade's constraints, and runs/wre_g1250_closure.rst records the six trials that closed it. Later commits build release 1.4 there instead.
 
 The release was signed off by ``signoff run --release``. The tile's run started at commit 463c702 and ended in SIGNOFF PASS with 29 checks (run wre_tile_g1250_release), and the top's ran at c660646 and ended in SIGNOFF PASS with 32 checks, among them ``frozen`` against release 1.2's top, ``levels``, ``goals`` and the rebuilt views of views/1.3 (run wre_engine_g1250_release_c660646). Between the two commits only documents, project check scripts, make targets and the hand-off calibration's code changed, none of the grade's sources, constraints, configurations or layouts. The project's own checks pass on the grade's layouts: flat timing, register-file path groups, layout targets, IR split, keep-out rating, memory clocks, the hand-off checks, scan shift and the four-state reset check, and routed equivalence.
 
-The routed layouts are the tile's ``final.def`` sha256 9ab4b5c6 and the top's a297375d, both rebuilt byte for byte from synthesis. The LEF, Liberty and SDC views are committed in views/1.3/, and the abstract's pins are those of release 1.2, shape for shape (doc/integration.rst, Release 1.3). The README gives the build commands, the views' checksums and the targets table of this release.
+The routed layouts are the tile's ``final.def`` sha256 9ab4b5c6 and the top's a297375d, both rebuilt byte for byte from synthesis. The LEF, Liberty and SDC views are committed in views/1.3/, and the abstract's pins are those of release 1.2, shape for shape (doc/integration.rst, Release 1.3).
 
 ``make signoff`` ran end to end on a fresh clone of commit 463c702 with an empty ``HOME`` and passed all 39 steps, 0 failed, in 189 minutes (run wre_signoff_463c702). It rebuilt every layout byte for byte (tile 43bf16df, release 1.1's top 6d67a765, release 1.2's top 23ebb261, the grade's tile 9ab4b5c6 and top a297375d), and its whole sign-off ended in SIGNOFF PASS for all five configurations (tile 28 checks, release 1.1's top 31, release 1.2's top 32, the grade's tile 28 and top 31), with ``lock`` not applicable outside the development tree. The hand-off builds and checks of all three releases, the project checks, the memory clock check and every fault run passed in the same run. The landing checks of c660646 ran beside it on another fresh clone.
+
+.. list-table:: Targets and measured figures, release 1.3
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - compute clock at SS (0.63 V, 100 C), setup, routed
+     - 800 ps, met at each level and flat
+     - tile +73.7 ps, top +43.2 ps, flat +35.8 ps
+     - wre_tile_g1250_signoff, wre_engine_g1250_signoff, wre_g1250_flat
+   * - hold at FF, routed
+     - met, 10 ps uncertainty, no more exceptions than release 1.2
+     - tile +6.9 ps, top +7.6 ps, flat +7.15 ps; 13 exceptions at the top and 1 in the tile
+     - as above
+   * - register-file path groups
+     - met with no exception
+     - read +164.8 ps, write +228.7 ps, bypass +71.1 ps at SS
+     - ``make GRADE=g1250 path-groups``
+   * - step and iteration time
+     - at most 31.6 ns and 1,042.7 ns; at most 48 and 1,600 cycles
+     - 31.2 ns and 1,028.8 ns (39 and 1,286 cycles); release 1.2: 35.1 ns and 1,158.6 ns
+     - wre_engine_g1250_signoff (``goals``)
+   * - power at TT, while computing
+     - at most 176.3 mW an engine
+     - 122.10 mW (release 1.2: 110.93 mW); tile 8.06 mW
+     - wre_engine_g1250_signoff, wre_tile_g1250_signoff
+   * - drop-in for release 1.2
+     - outline, ports, pins and pin order of release 1.2's routed top
+     - equal (``frozen``); the abstract's 420 pins equal release 1.2's shape for shape
+     - wre_engine_g1250_signoff, ``tests/lef_pins_equal.py``
+   * - SLVT share
+     - at most 32% of each level's cells
+     - tile 1.5%, top 9.0%
+     - ``make GRADE=g1250 wre_tile-targets wre_engine-targets``
+   * - hold buffers in the tile
+     - under 7% of its cell area
+     - 2.90% (1,178 buffers)
+     - as above
+   * - scan chains
+     - at most 500 flip-flops, within a level
+     - tile 474 and 475, top 475 and 476
+     - as above, ``make GRADE=g1250 gate``
+   * - static IR drop
+     - within 1% (tile) plus 2% (top)
+     - tile 0.123%, top 0.851%; together 0.974% on ``VDD`` and 0.919% on ``VSS``
+     - wre_engine_g1250_signoff, ``make GRADE=g1250 ir-split``
+   * - keep-out where the array runs hottest
+     - 90% of the warmest position
+     - 95.4% with sign-off's power, 93.6% with the memories at their specified power
+     - ``make GRADE=g1250 keepout-rating``
+   * - DRC
+     - clean on two draws
+     - 0 on two draws of 191 of the top's 952 windows and 36 of the tile's 48
+     - wre_engine_g1250_signoff, wre_engine_g1250_drc_seed2, wre_tile_g1250_drc_seed2
+   * - outlines and channels
+     - tile 3,950 um2, top 93,300 um2, channels at most 12 um
+     - tile 3,943.9 um2, top 93,288.7 um2 (release 1.2's), channels 11.88 to 11.93 um
+     - wre_engine_g1250_signoff (``goals``), layout check
+
+The tile keeps release 1.2's outline, grid, channels, keep-out slot and memory place. Its pins moved by the flow's own placement, within their edges.
+
+To build and check release 1.3, check out commit 255bce6 and run the lines below. The first builds release 1.2's top, against which the grade's ``frozen`` check compares::
+
+   make THREADS=8 wre_tile-final wre_tile-views wre_engine-final wre_engine_eco-final
+   make GRADE=g1250 THREADS=8 wre_tile-final wre_tile-views wre_engine-final
+   make GRADE=g1250 THREADS=8 handoff handoff-sums handoff-check handoff-pins
+   signoff run signoff/wre_tile_g1250.toml --release
+   signoff run signoff/wre_engine_g1250.toml --release
+
+.. list-table:: Views of release 1.3, sha256 from ``make GRADE=g1250 handoff-sums``; the text views are committed in views/1.3/
+   :header-rows: 1
+
+   * - View
+     - Size (bytes)
+     - sha256
+   * - ``wre_engine.gds``
+     - 114,366,130
+     - ``438e1a9f3527891a43d9bc10a54799ed192ba66d268c9df995cc1ebfcc43f84e``
+   * - ``wre_engine.lef``
+     - 71,250
+     - ``215d18458dbd3031b390ea74a3ca685b8a045257422b0ac7130ba9bbe6024221``
+   * - ``wre_engine_ss.lib``
+     - 1,113,715
+     - ``105f992479b4780f9e79a9cfc53e0c49e05035095c149d752393eba265d1d7fb``
+   * - ``wre_engine_ff.lib``
+     - 1,129,950
+     - ``0b7935a584da8a7358d8c12a5032104b739c595f1c7b86d9b3c97b5808a0354b``
+   * - ``wre_engine.v``
+     - 9,767,588
+     - ``62e71b299c005274396d610dea6721ff5820dfa44b998a4f1ebdf484ab347eb0``
+   * - ``wre_engine.spef``
+     - 91,834,099
+     - ``cba6ee3232a8f572c434c2e8eb0e87df829162ef6270d7258076b54f83fb4928``
+   * - ``wre_tile.spef``
+     - 15,052,790
+     - ``fed9ba1d41900e687996b565110ddb906b3a2709134fde442de7cb477189b7e2``
+   * - ``wre_engine.func.sdc``
+     - 8,850
+     - ``62f5e70a700252edae2c02680e57cbe2158c0fe32a23b2edd91e192d63c8b39c``
+   * - ``wre_engine.shift.sdc``
+     - 8,706
+     - ``3bd41414e0fb80902bd584240801043b952d72b0d794d0b26fc32eae3fb40b03``
 
 
 Release 1.2
