@@ -13,6 +13,11 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 # Reference model
 step model python3 -m pytest -q -p no:cacheprovider model
 
+# The tile's unit bench at every lane count, and its catch of a fault that no
+# port of the top can show (tests/bench_faults.py, save_held_kind)
+step tile-unit make tile-unit TILE_UNIT_DIR=build/ci/tile_unit
+step tile-unit-fault make bench-faults BENCH_FAULTS_ONLY=save_held_kind BENCH_FAULTS_DIR=build/ci/bench_faults
+
 # Sources, testbench, mutants and coverage of each configuration, which
 # need no layout
 step eco-sources make eco-sources

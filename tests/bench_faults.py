@@ -18,8 +18,9 @@ COPIED = ["rtl", "models", "tb", "tests/cells", "tests/unit", "tests/cases"]
 TILE_SEEDS = [1, 2, 3]
 
 # Each fault, the run that must catch it and the line that shows the catch.
-# The engine's runs are those of tb/run.sh, and "tile" is the tile bench with
-# three lanes from each start state of TILE_SEEDS.
+# The engine's runs are those of tb/run.sh, "tile" is the tile bench with
+# three lanes from each start state of TILE_SEEDS, and "tile_lanes1" the same
+# with one lane.
 FAULTS = [
     ("restore_decision_stage", "workload",
      r"^BENCH FAIL .*decision: tile \d+ took restore data \d+ cycles after the last change word of step 31"),
@@ -33,7 +34,11 @@ FAULTS = [
      r"^BENCH FAIL .*result word \d+ \(window 22, word 0\): .*not converged 0.*not converged 1"),
     ("lane_gate_reset", "tile", r"^FAIL edge \d+: after frozen reset"),
     ("memory_gate_open", "tile", r"^FAIL edge \d+: \d+ memory clock edges without their enable"),
+    ("save_held_kind", "tile_lanes1",
+     r"^FAIL edge \d+: .*held word: got kind 2 data [0-9a-f]{16}, expected kind 3 data [0-9a-f]{16}$"),
 ]
+
+TILE_RUNS = {"tile": 3, "tile_lanes1": 1}
 
 
 def scratch_copy(work, name, patch):
@@ -63,25 +68,28 @@ def run_engine(folder, runs):
     return outcomes
 
 
-# Run the tile bench with three lanes from each start state
-def run_tile(folder):
+# Run the tile bench with one lane count from each start state. Lint warnings
+# do not stop its build here, so that the bench itself must catch the fault.
+def run_tile(folder, name):
+    lanes = TILE_RUNS[name]
     outcomes = []
     for seed in TILE_SEEDS:
-        build = os.path.join(folder, "build", f"tile_{seed}")
-        env = dict(os.environ, TILE_BUILD=build, TILE_LANES="3", SEED=str(seed))
+        build = os.path.join(folder, "build", f"{name}_{seed}")
+        env = dict(os.environ, TILE_BUILD=build, TILE_LANES=str(lanes), SEED=str(seed), TILE_LINT="warn")
         result = subprocess.run(["tests/unit/run_tile.sh"], cwd=folder, env=env, capture_output=True, text=True,
                                 timeout=1800)
-        text = read_logs([os.path.join(build, "verilator-lanes3", "run.log")])
+        text = read_logs([os.path.join(build, f"verilator-lanes{lanes}", "run.log")])
         passed = result.returncode == 0 and re.search(r"^BENCH PASS$", text, re.M) is not None
-        outcomes.append((f"tile seed {seed}", passed, text + result.stdout))
+        outcomes.append((f"{name} seed {seed}", passed, text + result.stdout))
     return outcomes
 
 
 def run(folder, names):
-    engine_runs = [name for name in names if name != "tile"]
+    engine_runs = [name for name in names if name not in TILE_RUNS]
     outcomes = run_engine(folder, engine_runs) if engine_runs else []
-    if "tile" in names:
-        outcomes += run_tile(folder)
+    for name in names:
+        if name in TILE_RUNS:
+            outcomes += run_tile(folder, name)
     return outcomes
 
 
@@ -101,6 +109,10 @@ def main():
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
+    unknown = sorted(set(args.only or []) - {fault[0] for fault in FAULTS})
+    if unknown or args.only == []:
+        print(f"bench_faults: no such fault: {' '.join(unknown) or '(none named)'}")
+        return 2
     faults = [fault for fault in FAULTS if not args.only or fault[0] in args.only]
     passed = 0
     failed = 0

@@ -3,13 +3,20 @@
 #
 # Usage: tests/unit/run_tile.sh [verilator|four-state|both]
 # TILE_BUILD sets the build folder (default build/tile_unit), SEED the random
-# seed and TILE_LANES the lane counts (default "1 2 3").
+# seed and TILE_LANES the lane counts (default "1 2 3"). Lint warnings stop the
+# build unless TILE_LINT is "warn", which prints them and runs the bench anyway,
+# so that a planted fault is shown caught by the bench itself.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TILE_BUILD:-$root/build/tile_unit}
 seed=${SEED:-1}
 simulators=${1:-verilator}
+case ${TILE_LINT:-fatal} in
+  fatal) lint_flags=() ;;
+  warn) lint_flags=(-Wno-fatal) ;;
+  *) echo "TILE_LINT must be fatal or warn"; exit 2 ;;
+esac
 if [ "$simulators" = both ]; then
   simulators="verilator four-state"
 fi
@@ -59,8 +66,8 @@ for simulator in $simulators; do
     echo "== $simulator, LANES=$lanes"
     case $simulator in
       verilator)
-        # Build with lint warnings as errors, then start from random flop contents
-        if ! verilator --binary --timing -Wall -j 4 --x-assign unique --x-initial unique \
+        # Build with lint warnings as errors (unless TILE_LINT=warn), then start from random flop contents
+        if ! verilator --binary --timing -Wall "${lint_flags[@]}" -j 4 --x-assign unique --x-initial unique \
             --top-module tile_tb -GLANES="$lanes" -GSEED="$seed" \
             --Mdir "$work/obj_dir" -o tile_tb "${sources[@]}" > "$work/build.log" 2>&1; then
           tail -n 30 "$work/build.log"
