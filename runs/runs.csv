@@ -97,3 +97,6 @@ wre_r14_ir_keepout,2026-12-25,all,signoff,,,,,,,,,make GRADE=g1250 ir-split keep
 wre_engine_g1250_base_release_r14,2026-12-25,wre_engine_g1250_base,signoff,97.7,0,5.1,0,0,6835.9,51928,113.22,signoff run --release on release 1.4's top 18d1f70f at 1.11 GHz at e085411: SIGNOFF PASS 32 checks incl. frozen levels goals rebuilt (views/1.4/base) record
 wre_r14_flat,2026-12-25,all,signoff,22.55,0,5.83,,,,,,make GRADE=g1250 flat-timing on release 1.4 (top 18d1f70f and tile 9ab4b5c6): FLAT TIMING PASS; top ends +22.55 ps and tile ends +50.18 ps at SS; hold +5.83 ps at FF
 wre_r14_flat_base,2026-12-25,all,signoff,97.6,0,5.83,,,,,,make GRADE=g1250 base-flat-timing on release 1.4 under the 1.11 GHz constraints: FLAT TIMING PASS; tile ends +97.60 ps and top ends +115.43 ps at SS; hold +5.83 ps at FF
+wre_tile_save_kind,2026-12-26,wre_tile,test,,,,,,,,,held word answered with the state kind (rtl/wre_tile.sv line 413 slice fault): engine bench 5 of 5 pass with it; tile unit bench catches it (lint at -Wall; 8 fails at one lane seed 1; make bench-faults save_held_kind fails at edge 182 from seeds 1 to 3); record
+wre_bench_faults_8baf673,2026-12-26,all,test,,,,,,,,,make bench-faults at 8baf673: 14 passed 0 failed in 14.1 min beside the landing checks (8 faults incl. save_held_kind)
+wre_ci_8baf673,2026-12-26,all,ci,,,,,,,,,.ci/run on a fresh clone of 8baf673 with an empty HOME: 30 passed 0 failed in 67.8 min (steps 4060 s); tile-unit 60 s and tile-unit-fault 119 s; the three tops' bench mutants coverage 1964 s
