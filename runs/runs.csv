@@ -100,3 +100,4 @@ wre_r14_flat_base,2026-12-25,all,signoff,97.6,0,5.83,,,,,,make GRADE=g1250 base-
 wre_tile_save_kind,2026-12-26,wre_tile,test,,,,,,,,,held word answered with the state kind (rtl/wre_tile.sv line 413 slice fault): engine bench 5 of 5 pass with it; tile unit bench catches it (lint at -Wall; 8 fails at one lane seed 1; make bench-faults save_held_kind fails at edge 182 from seeds 1 to 3); record
 wre_bench_faults_8baf673,2026-12-26,all,test,,,,,,,,,make bench-faults at 8baf673: 14 passed 0 failed in 14.1 min beside the landing checks (8 faults incl. save_held_kind)
 wre_ci_8baf673,2026-12-26,all,ci,,,,,,,,,.ci/run on a fresh clone of 8baf673 with an empty HOME: 30 passed 0 failed in 67.8 min (steps 4060 s); tile-unit 60 s and tile-unit-fault 119 s; the three tops' bench mutants coverage 1964 s
+wre_ci_a5f3d7b,2026-12-26,all,ci,,,,,,,,,.ci/run on a fresh clone of a5f3d7b with an empty HOME and the lock reachable so that sign-off's lock check compares: 30 passed 0 failed in 68.5 min (steps 4109 s); lock 3 of 3 at every sign-off step; tile-unit 58 s and tile-unit-fault 119 s; the three tops' bench mutants coverage 2021 s
